@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. A second round of cases was read
+against the plan later. Each fault that could be shown is listed here with the
+fix that the specification now carries and the test or run that covers it.
+Bench runs are named by their plusargs (for example ``test=ahb``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A NONSEQ read in cycle 1 with pure flop ports: the response flops load
+       before the slave has seen the address, so the read returns stale data or
+       every IDLE gets a wait state.
+     - serious
+     - A few gates of decode from ``hsel``, ``hready``, ``htrans``, ``hwrite``,
+       ``hsize`` and the address range feed the response flops. Reads take wait
+       states, IDLE and BUSY get a zero-wait OKAY, ``hreadyout`` is high in
+       reset, errors use the two-cycle response.
+     - AHB-Lite protocol checker on every run; ``test=ahb`` (every register,
+       table and gain window after writes, IDLE and BUSY, unmapped addresses,
+       every size).
+   * - DR-2
+     - HRESETn released at edge E0 and a NONSEQ write sampled at E1: the
+       synchronized reset frees the slave at E3, so the write is dropped.
+     - serious
+     - The slave's interface flops take ``core_rst_n`` directly and hold a
+       transfer with wait states until the rest of the core has left reset.
+     - Reset runs: a write and read-back in the first cycle after
+       ``core_rst_n`` rises, at the minimum reset length, alone and with
+       ``link_rst_n``. Recovery and removal of ``core_rst_n`` timed at
+       sign-off.
+   * - DR-3
+     - Active registers loaded at the boundary edge: the port flops show one
+       cycle of the previous row, or ``chan_en`` changes one cycle after
+       ``row_sel``.
+     - serious
+     - The active registers take their shadows in the last blanking cycle
+       while the select is "none", and ``row_sel`` and ``chan_en`` change on the
+       same edge.
+     - Per-channel, per-slot on-time check with an image whose vertically
+       adjacent pixels differ in every plane, and a same-edge assertion at every
+       slot boundary, on every run.
+   * - DR-4
+     - After reset with no frame received, the prefetch reads unwritten SRAM
+       words and X or noise reaches ``chan_en``; pixels taken before the gains
+       are loaded are scaled by unknown gains.
+     - serious
+     - A front-valid flag, set at the first swap, holds every channel enable
+       low and stops the prefetch. INPUT_EN, cleared by reset, holds
+       ``pix_ready`` low until firmware sets it.
+     - ``test=startup`` (no pixels for two subframes, ``chan_en`` low), and the
+       four-state simulation in which no control output is unknown after reset.
+   * - DR-5
+     - Back-to-back frames: frame F+1 drains into the back bank while F still
+       waits for the swap, and a torn frame is shown.
+     - serious
+     - Once the last pixel of a frame leaves the FIFO, the input stage pops
+       nothing until that frame has been swapped in.
+     - ``test=workload`` sends frames back to back at one pixel per link cycle
+       and checks every displayed subframe against a whole frame, in order.
+   * - DR-6
+     - A registered ``pix_ready`` that falls only when the FIFO is full lets two
+       more pixels in, so the FIFO would need 17 or 18 entries.
+     - serious
+     - ``pix_ready`` loads ``(w - r) <= 14``, leaving room for the pixel in the
+       input register and the one taken at the next edge.
+     - ``test=stall`` holds the core side (a frame waiting for the swap) with
+       ``pix_valid`` high and checks that no accepted pixel is lost; an
+       assertion in the FIFO that it never writes when full.
+   * - DR-7
+     - ``link_rst_n`` falls just before a ``core_clk`` edge while the core reads
+       the last pixels of a frame; running core flops sample a FIFO that changes
+       asynchronously.
+     - minor
+     - Changed from the plan: a link reset never touches the FIFO pointers. It
+       is synchronized into the link domain and clears only the input register
+       and ``pix_ready``; the next entry written carries a restart mark, and the
+       core drops the frame in progress when it reads that mark, in order. No
+       core flop sees an asynchronous change, and no pointer jumps.
+     - Link reset runs: ``link_rst_n`` asserted at many phases of a pixel
+       transfer, display unchanged, the dropped frame never shown.
+   * - DR-8
+     - The gain SRAMs clock both ports, so the tree has 12 SRAM clock pins;
+       port-0 pins sit on each macro's west edge and the frame buffers' tied
+       port-1 pins on the top edge.
+     - minor
+     - Stated in the plan and the floorplan: gaps on the west edges, rows above
+       the frame-buffer row.
+     - Clock-tree report of the 12 SRAM clock pins; the floorplan check in CI.
+   * - DR-9
+     - The east end of the frame-buffer row left a sliver under 14 um that gets
+       no taps.
+     - minor
+     - The row is flush with the east core edge; east pins sit below it.
+     - Floorplan check in CI (pin sides and ranges) and the tap rule of
+       ``signoff run --early``.
+   * - DR-10
+     - 2.8 mm2 over 5.2 x 1.15 mm is 46.8%, not 48%.
+     - minor
+     - Strip core 5.2 x 1.122 mm, base core 5.2 x 1.162 mm; "about 40%" is out
+       of reach because the core would be about 240 um high against 416 um
+       macros.
+     - Utilization in the floorplan check, on both revisions.
+   * - DR-11
+     - The link domain has about 900 flops against about 1,500 in each core
+       chain, so the eight chains cannot all be balanced.
+     - minor
+     - Core chains balanced among themselves, chain 0 shorter.
+     - Scan shift simulation through every chain; scan target check in CI.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - The ``core_clk`` tree from the east edge to the die centre and on to
+       both ends takes most of the 5.3 ns left to an AHB output, so the outputs
+       miss once the clock is propagated.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers, as the
+       sign-off limits state, so insertion delay common to the AHB flops and the
+       rest of the core cancels. What remains is the AHB flops' offset from the
+       mean, which the tree must keep within the port-register window.
+     - Post-tree timing of the ``ahb_`` outputs and the port-register spread
+       at sign-off (open until the clock tree is built).
+   * - DR-13
+     - A core reset alone clears ``pix_ready`` asynchronously, so its fall can
+       land in the setup window of a running receiver.
+     - serious
+     - Core reset reaches the link domain only through a two-flop synchronizer
+       and acts there as a synchronous reset, so ``pix_ready`` falls on a
+       ``link_clk`` edge; the link side of the FIFO is cleared on that edge.
+     - Reset runs: an assertion that ``pix_ready`` changes only just after a
+       rising ``link_clk`` edge.
+   * - DR-14
+     - A register read straight after a zero-wait write to the same address
+       returns the old value, because the register changes at the edge at which
+       the read data flop loads.
+     - serious
+     - A read whose address phase is the data phase of a write takes one more
+       wait state, so it reads after the write has landed.
+     - ``test=ahb``: back-to-back write and read of a register, a table entry
+       and a gain entry with no idle cycle between them.

@@ -1,0 +1,149 @@
+Quagga-LSC interface
+====================
+
+This document gives what is seen at the ports and in the registers of
+Quagga-LSC, fully enough to verify the block from. Behaviour behind the ports
+(display timing, bank swap, input processing, resets) is in the specification
+(Quagga-LSC specification).
+
+Ports
+-----
+
+Every output is driven straight from a flop. The pixel inputs and the wide AHB
+buses go straight into a flop.
+
+============================ ===== ========== ====== ================================================
+port                         dir   clock      edge   function
+============================ ===== ========== ====== ================================================
+``core_clk``                 in    -          east   core and AHB clock (HCLK), 80 MHz
+``core_rst_n``               in    async      east   core reset, active low (HRESETn)
+``link_clk``                 in    -          west   pixel link clock, 50 MHz
+``link_rst_n``               in    async      west   link reset, active low
+``pix_data[47:0]``           in    link_clk   west   pixel: red 47:32, green 31:16, blue 15:0
+``pix_valid``                in    link_clk   west   pixel valid
+``pix_sof``                  in    link_clk   west   first pixel of a frame
+``pix_sol``                  in    link_clk   west   first pixel of a line
+``pix_ready``                out   link_clk   west   pixel ready
+``ahb_hsel``                 in    core_clk   east   AHB-Lite slave select
+``ahb_haddr[15:0]``          in    core_clk   east   address
+``ahb_htrans[1:0]``          in    core_clk   east   transfer type
+``ahb_hwrite``               in    core_clk   east   write
+``ahb_hsize[2:0]``           in    core_clk   east   transfer size
+``ahb_hready``               in    core_clk   east   bus ready
+``ahb_hwdata[31:0]``         in    core_clk   east   write data
+``ahb_hrdata[31:0]``         out   core_clk   east   read data
+``ahb_hreadyout``            out   core_clk   east   transfer done
+``ahb_hresp``                out   core_clk   east   0 OKAY, 1 ERROR
+``chan_en[191:0]``           out   core_clk   south  channel enables, ``chan_en[3*c + k]`` column c, colour k
+``chan_pre``                 out   core_clk   south  column precharge strobe
+``row_sel[15:0]``            out   core_clk   north  row selects
+``row_dis``                  out   core_clk   north  row discharge strobe
+``scan_en``                  in    both       west   scan shift enable, low in use
+``scan_mode``                in    -          west   scan test mode, low in use
+``scan_in[7:0]``             in    both       west   scan chain inputs
+``scan_out[7:0]``            out   both       west   scan chain outputs
+============================ ===== ========== ====== ================================================
+
+The AHB-Lite signals HBURST, HPROT and HMASTLOCK are not ports; the slave
+behaves the same for every burst type, protection and lock.
+
+AHB-Lite slave
+--------------
+
+Transfers
+~~~~~~~~~
+
+The slave samples an address phase on a rising edge at which ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY,
+and cycles without ``ahb_hsel``, get a zero-wait OKAY. ``ahb_hreadyout`` is high
+during reset and whenever no data phase is pending.
+
+Only word transfers are supported: ``ahb_hsize`` must be 2 and
+``ahb_haddr[1:0]`` must be 0. Any other size or alignment, and any address
+outside the map below, gets the two-cycle ERROR response (``ahb_hresp`` high
+with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout``
+high) and changes nothing.
+
+========================================= ===========================================
+data phase                                wait states
+========================================= ===========================================
+any write                                 0
+read of a register or table entry         1
+read of a gain entry                      6
+read whose address phase is the data      one more than above
+phase of a write
+transfer sampled while the core is still  one or more, until the core has left
+in reset (first cycles after release)     reset, then as above
+ERROR                                     1 (two-cycle response)
+========================================= ===========================================
+
+A read always returns the value left by every earlier write, including a write
+whose data phase is the read's address phase. Writes take effect in order.
+Reserved bits read as 0 and ignore writes. Writes to read-only registers are
+ignored and get OKAY.
+
+Address map
+~~~~~~~~~~~
+
+======================= ============ ==== ===============================================
+address                 name         type contents
+======================= ============ ==== ===============================================
+0x0000                  CTRL         rw   bit 0 INPUT_EN, reset 0
+0x0004                  STATUS       ro   bit 0 FRONT_VALID, bit 1 FRAME_WAITING,
+                                          bit 2 FRONT_BANK, bits 13:8 SUBFRAME
+0x0008                  FRAME_COUNT  ro   bits 15:0 frames swapped in since core reset,
+                                          wrapping
+0x000C                  DROP_COUNT   ro   bits 15:0 frames dropped since core reset,
+                                          wrapping
+0x0800 - 0x087C         LUT_RED      rw   entry i at 0x0800 + 4i, bits 15:0, reset i
+0x0880 - 0x08FC         LUT_GREEN    rw   as LUT_RED
+0x0900 - 0x097C         LUT_BLUE     rw   as LUT_RED
+0x1000 - 0x1FFC         GAIN_RED     rw   LED n = 64 * row + column at 0x1000 + 4n,
+                                          bits 7:0, not reset
+0x2000 - 0x2FFC         GAIN_GREEN   rw   as GAIN_RED
+0x3000 - 0x3FFC         GAIN_BLUE    rw   as GAIN_RED
+======================= ============ ==== ===============================================
+
+Every other address is unmapped.
+
+* INPUT_EN holds ``pix_ready`` low while it is 0. Clearing it in the middle of a
+  frame pauses that frame, which goes on when it is set again.
+* FRONT_VALID is set by the first swap after core reset. FRAME_WAITING is high
+  while a complete frame waits in the back bank. FRONT_BANK is the bank that is
+  shown. SUBFRAME is the subframe counter s.
+* FRAME_COUNT counts swaps. DROP_COUNT counts frames that were started with
+  ``pix_sof`` and dropped (a misplaced ``pix_sol``, a ``pix_sof`` before the
+  frame was received, a link reset, or an abort in the core).
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+====================================================== ===========================================
+case                                                   outcome
+====================================================== ===========================================
+AHB write of a gain entry and a pixel read of the      the pixel read gets the new value
+same entry in the cycle in which the write lands
+AHB write of a table entry and a pixel lookup of the   the lookup gets the old value, later
+same entry in the same cycle                           lookups the new one
+AHB read of a gain entry and a pixel read of the       both get the stored value
+same entry
+AHB read directly after a write to the same address    the new value, with one more wait state
+Gain write followed at once by a gain read             the read sees the write (in order)
+Frame completed during slot 15 after cycle 0           shown one subframe later
+Frame completed before cycle 0 of slot 15              shown from the next subframe
+====================================================== ===========================================
+
+Pixel port
+----------
+
+See the specification for framing. ``pix_ready`` is registered. It falls while
+the FIFO still has room for every pixel already in flight, so the source may
+keep ``pix_valid`` high and rely on ``pix_ready`` alone. A pixel is taken on a
+rising ``link_clk`` edge with ``pix_valid`` and ``pix_ready`` high.
+
+Scan ports
+----------
+
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` is its last flop. Chain 0 is
+clocked by ``link_clk`` and chains 1 to 7 by ``core_clk``. Before the chains
+are stitched in the layout, ``scan_out`` is tied low.

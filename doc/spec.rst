@@ -1,0 +1,298 @@
+Quagga-LSC specification
+========================
+
+Quagga-LSC is the display logic of a 1/16-scan LED driver for one 64 x 16 RGB
+tile. It takes a pixel stream from the receiver on the link clock, scales each
+LED by its gain, corrects low gray levels, turns pixels into bit-plane words
+and stores a frame in one of two SRAM banks. The other bank is read row by row
+into per-channel registers, and a subframe scheduler drives 192 channel enables
+south to the constant-current sinks and 16 row selects north to the row
+switches with scrambled PWM. The block is flat, in sky130hd, with nine SRAM
+macros, and runs its core at 80 MHz.
+
+Ports and registers are specified in the interface document (Quagga-LSC
+interface). This document gives the behaviour, the structure and the derived
+figures.
+
+Display
+-------
+
+Gray value
+~~~~~~~~~~
+
+Every LED has a 16-bit gray value G = 64H + L, with H = G[15:6] and
+L = G[5:0]. We call bit j of G plane j. The value stored in the frame buffer is
+the received value after gain and low-gray correction (see Input stage).
+
+Row slot
+~~~~~~~~
+
+A row slot lasts 1,152 core cycles, numbered 0 to 1151. Cycles 0 to 1023 form
+the display window and cycles 1024 to 1151 the blanking interval. All figures
+below describe the value that a port shows during a cycle.
+
+A subframe is 16 slots, one for each row in order 0 to 15 (18,432 cycles). The
+subframe counter s runs from 0 to 63 and wraps. A frame is shown in 64
+subframes (1,179,648 cycles, 67.8 Hz at 80 MHz). The slot, row and subframe
+counters run freely from the end of core reset and are never restarted by a
+bank swap.
+
+Segments
+~~~~~~~~
+
+The display window is cut into eleven segments, in this fixed order:
+
+======= ========= ======== ==============
+segment cycles    length   plane shown
+======= ========= ======== ==============
+H9      0-511     512      15
+H8      512-767   256      14
+H7      768-895   128      13
+H6      896-959   64       12
+H5      960-991   32       11
+H4      992-1007  16       10
+H3      1008-1015 8        9
+H2      1016-1019 4        8
+H1      1020-1021 2        7
+H0      1022      1        6
+L       1023      1        k(s), or none
+======= ========= ======== ==============
+
+The L segment of subframe s shows plane k(s) = 5 - ctz(s), where ctz is the
+number of trailing zero bits of s. Subframe 0 shows no plane in its L segment.
+Bit k of L therefore appears in 2^k of the 64 subframes, in bit-reversed order
+(bit 5 in every odd subframe, bit 0 only in subframe 32).
+
+Outputs
+~~~~~~~
+
+During a cycle c of the slot of row r in subframe s:
+
+* ``row_sel[r]`` is high for c in 0 to 1023; every other bit of ``row_sel`` is
+  low, and all bits are low during blanking.
+* ``chan_en[3*col + k]`` (colour k: 0 red, 1 green, 2 blue) is the bit of the
+  shown plane of the LED at row r, column col, in the frame in the front bank,
+  for c in 0 to 1023. It is low during blanking, in the L segment of subframe 0,
+  and everywhere while no frame has been swapped in since core reset.
+* ``row_dis`` is high for c in 1028 to 1091 (64 cycles) and low otherwise.
+* ``chan_pre`` is high for c in 1096 to 1143 (48 cycles) and low otherwise.
+
+So each LED is on for exactly H + L[k(s)] cycles in subframe s, and for G cycles
+over a frame, counted from the subframe in which the frame is swapped in. At
+every slot boundary the row selects and the channel enables change on the same
+clock edge, because every output is driven from a port flop and both are
+computed for the same cycle.
+
+The channel and row outputs run whether or not a frame has been received: the
+row scan, ``row_dis`` and ``chan_pre`` follow the counters from the end of core
+reset, and ``chan_en`` stays low until the first swap.
+
+Frame buffer and bank swap
+--------------------------
+
+Two banks each hold one frame in three 512 x 32 SRAMs, one for each colour. A
+word holds one plane of 32 columns of one row of one colour, at address
+{row[3:0], plane[3:0], half}, where half 0 holds columns 0 to 31 and bit i of
+the word is column 32 * half + i.
+
+The input writes only the back bank and the display reads only the front bank.
+A frame is complete when the last plane word of its last pixel has been
+written. The swap decision is taken at cycle 0 of the slot of row 15: when a
+complete frame waits in the back bank, the banks exchange roles and the frame
+is shown from subframe s + 1 on. A frame completed after that point waits for
+the next subframe. The first swap after core reset sets the front-valid flag,
+which releases ``chan_en``.
+
+Once the last pixel of a frame has left the clock-crossing FIFO, the input
+stage takes nothing more from the FIFO until that frame has been swapped in, so
+a following frame never overwrites a frame that waits for the swap. Pixels then
+wait in the FIFO, and ``pix_ready`` falls when it fills.
+
+Prefetch
+~~~~~~~~
+
+During the slot of row r, the scheduler reads the eleven planes that the slot of
+row r + 1 (mod 16) will show: planes 15 to 6 and plane k of the subframe of that
+slot (plane 0 when it shows none), both halves, 22 reads in each colour SRAM of
+the front bank. The reads start at cycle 8 of the slot, after the swap decision,
+so that the prefetch in slot 15 reads the bank that subframe s + 1 will show.
+Each word is captured at the SRAM, carried along the south band on a registered
+bus with its plane and half tag, and written into the shadow registers of the 32
+channels that it covers. In cycle 1151 every active register holds the shadow
+of the next row, so that the port flops show the new row at the boundary edge.
+While the front-valid flag is low the prefetch does not run.
+
+The segment advance and the slot-boundary load are computed three cycles ahead
+in the scheduler and pipelined as one-hot plane selects to a register in each
+group of 16 channels. The last stage of the channel path is that local select
+register, an 11:1 select and the port flop.
+
+Input stage
+-----------
+
+Pixels
+~~~~~~
+
+A pixel is transferred on a rising edge of ``link_clk`` at which ``pix_valid``
+and ``pix_ready`` are both high. ``pix_sof`` marks the first pixel of a frame and
+``pix_sol`` the first pixel of each line. Pixels arrive in raster order, 64 to a
+line, 16 lines to a frame.
+
+The core keeps a frame position. A pixel with ``pix_sof`` starts a new frame at
+row 0, column 0, and drops a frame in progress. Every other pixel takes the next
+position, and must carry ``pix_sol`` exactly when it is the first of a line. A
+frame with a missing or misplaced ``pix_sol``, or one cut short by
+``pix_sof``, is dropped: it is counted in DROP_COUNT, is never swapped in, and
+pixels up to the next ``pix_sof`` are discarded. Pixels before the first
+``pix_sof`` after a reset are discarded and not counted. A frame is received
+when its 1,024th pixel has been taken.
+
+Gain and low-gray table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each colour of each LED has an 8-bit gain g in a 1024 x 8 SRAM at index
+64 * row + column. The received 16-bit value P becomes
+
+    P' = floor(P * (g + 1) / 256)
+
+so that g = 255 passes P unchanged. Then, per colour, a 32-entry table of 16-bit
+values replaces small values: the stored value is T[P'] when P' < 32, and P'
+otherwise. After core reset every table holds T[i] = i. The gain SRAMs are not
+cleared by reset and must be loaded by firmware before it sets INPUT_EN.
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+* A gain SRAM is read by the pixel path on its port 1 and read and written over
+  AHB on its port 0. When the pixel path reads an entry in the cycle in which
+  the AHB write lands in the SRAM, the pixel path gets the new value.
+* A table entry that the pixel path reads in the cycle in which an AHB write
+  changes it gives the old value; from the next cycle on, the new one.
+* Which pixels of a frame in flight see a gain or table update therefore depends
+  on the timing of the FIFO. Firmware that needs a clean frame changes gains and
+  tables while INPUT_EN is low or between frames.
+
+Clock-crossing FIFO and pix_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixels cross from ``link_clk`` to ``core_clk`` in a 16-entry FIFO with Gray
+pointers, each entry 51 bits (48 data bits, ``pix_sof``, ``pix_sol`` and a
+restart mark). All pixel inputs are captured in flops at the port, so a pixel
+reaches the FIFO one link cycle after its transfer.
+
+``pix_ready`` is a flop. It is high in a cycle only when the FIFO, as the link
+side sees it, has room for the pixel that may be taken at the next edge and for
+the one still in the input register. With the write count w (including a write
+at this edge) and the synchronized read count r, the flop loads
+``INPUT_EN and (w - r) <= 14``. ``pix_ready`` is also low while INPUT_EN (seen
+through a two-flop synchronizer) is low, during either reset, and while core
+reset propagates into the link domain.
+
+Throughput
+~~~~~~~~~~
+
+The core takes one pixel a core cycle from the FIFO, which is faster than the
+50 MHz link. The corner-turn fills a slice of 32 pixels in at least 51 core
+cycles at the full link rate and drains it in 16, so with two slices the input
+never waits for a drain. With one slice the input would stall about 10 of every
+42 link cycles. A frame that starts while no frame waits for a swap is taken in
+1,024 link cycles at one pixel a cycle (bench figure ``frame_input_cycles``).
+
+Corner-turn
+~~~~~~~~~~~
+
+For each colour, ``CT_SLICES`` slices of 32 pixels x 16 bits (in flops) turn
+pixels into plane words. A slice fills with one half line (columns 0 to 31 or 32
+to 63) and then drains its 16 plane words, one a cycle, into the back bank at
+{row, plane, half}, while the next slice fills. A frame that is dropped stops
+its drains at the next slice boundary.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``core_clk`` (80 MHz) runs the core, the AHB slave and the display. It is the
+AHB fabric's HCLK. ``link_clk`` (50 MHz) is asynchronous to it and runs the
+pixel port, the write side of the FIFO and its synchronizers. In scan shift both
+run at 25 MHz. Clock gates (with ``scan_en`` as test enable) switch the shadow
+planes (one for each colour, half and plane: 66), the active registers (one for
+each group of 16 channels: 12), the corner-turn slices (one for each slice and
+pixel position) and the table entries.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the port. Both clocks must run
+while a reset is asserted.
+
+``core_rst_n`` is the fabric's HRESETn, released just after a rising
+``core_clk`` edge. It clears the AHB slave's interface flops directly, so that a
+transfer in the first cycle after release is captured, and the rest of the core
+through a two-flop reset synchronizer (asynchronous assertion). The slave holds
+a transfer that arrives while the rest of the core is still in reset with wait
+states until it has left reset. In the link domain, core reset is taken through
+a two-flop synchronizer and acts as a synchronous reset, so ``pix_ready`` falls
+on a ``link_clk`` edge and never asynchronously into a running receiver; the
+link side of the FIFO is cleared on that same edge, and its pointers are idle
+before the core side leaves reset.
+
+``link_rst_n`` is the link's reset, shared with the receiver. It is taken into
+the link domain through a two-flop synchronizer and acts as a synchronous reset
+of the pixel port and the input register. It never resets the FIFO pointers,
+so the core side sees no pointer jump. After it ends, the first pixel written
+into the FIFO carries the restart mark, and the core drops the frame in progress
+when it reads that mark, in order with the pixels before it.
+
+======================= ==================================================================
+reset                   effect
+======================= ==================================================================
+``core_rst_n`` alone    Display stops, all outputs low. Control registers cleared (INPUT_EN
+                        0), tables set to identity, FIFO emptied, frame in progress and a
+                        frame waiting for a swap dropped, front-valid cleared. ``pix_ready``
+                        falls within three ``link_clk`` cycles. After release, the slot,
+                        row and subframe counters start from slot 0 of row 0, subframe 0.
+                        Gain SRAM contents are kept.
+``link_rst_n`` alone    ``pix_ready`` falls within three ``link_clk`` cycles. A pixel taken
+                        after ``link_rst_n`` falls is discarded. The frame in progress is
+                        dropped. A frame whose last pixel was taken before ``link_rst_n``
+                        fell is kept and swapped in as usual. The display runs on from the
+                        front bank.
+both                    As core reset.
+======================= ==================================================================
+
+Minimum reset lengths:
+
+* ``core_rst_n`` low for at least 10 ``link_clk`` cycles (200 ns, 16
+  ``core_clk`` cycles): three link cycles for the synchronizer and the
+  synchronous clear of the link side, two for the Gray pointers to settle in the
+  core's synchronizer, with margin.
+* ``link_rst_n`` low for at least 4 ``link_clk`` cycles (80 ns), so that its
+  two-flop synchronizer sees it.
+
+Scan
+~~~~
+
+Full scan with eight chains: chain 0 holds the link domain and chains 1 to 7 the
+core domain, balanced by length and stitched by location after global
+placement. ``scan_mode`` high bypasses the core reset synchronizer, so that
+``core_rst_n`` reaches the core's flops directly. ``scan_en`` high shifts and
+opens every clock gate. In functional use both are held low.
+
+Floorplan
+---------
+
+The outline is about 4.5:1, with the long edges north and south, and sized for
+48% utilization in the strip revision. The frame-buffer SRAMs stand in one row
+under the north core edge and the gain SRAMs in a second row in the west third.
+The output stage runs along the whole south edge under its pins, the AHB slave
+sits at the east edge and the input stage in the north-west, beside the pixel
+pins. The derivation of the outline, the macro places and the pin ranges is in
+the floorplan section of the integration notes (Quagga-LSC integration notes).
+
+Size
+----
+
+The planned size is 34,000 standard cells. The count by unit is filled in at
+the first synthesis.
