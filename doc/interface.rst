@@ -68,8 +68,8 @@ high) and changes nothing.
 data phase                                wait states
 ========================================= ===========================================
 any write                                 0
-read of a register or table entry         1
-read of a gain entry                      6
+read of a register                        1
+read of a table or gain entry             6
 read whose address phase is the data      one more than above
 phase of a write
 transfer sampled while the core is still  one or more, until the core has left
@@ -113,7 +113,7 @@ Every other address is unmapped.
   shown. SUBFRAME is the subframe counter s.
 * FRAME_COUNT counts swaps. DROP_COUNT counts frames that were started with
   ``pix_sof`` and dropped (a misplaced ``pix_sol``, a ``pix_sof`` before the
-  frame was received, a link reset, or an abort in the core).
+  frame was received, or a link reset).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -129,8 +129,8 @@ AHB read of a gain entry and a pixel read of the       both get the stored value
 same entry
 AHB read directly after a write to the same address    the new value, with one more wait state
 Gain write followed at once by a gain read             the read sees the write (in order)
-Frame completed during slot 15 after cycle 0           shown one subframe later
-Frame completed before cycle 0 of slot 15              shown from the next subframe
+Frame completed after cycle 1148 of row 14's slot      shown one subframe later
+Frame completed before cycle 1148 of row 14's slot     shown from the next subframe
 ====================================================== ===========================================
 
 Pixel port

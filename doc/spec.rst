@@ -85,7 +85,9 @@ computed for the same cycle.
 
 The channel and row outputs run whether or not a frame has been received: the
 row scan, ``row_dis`` and ``chan_pre`` follow the counters from the end of core
-reset, and ``chan_en`` stays low until the first swap.
+reset, and ``chan_en`` stays low until the first swap. The first cycle of row
+0's slot comes six ``core_clk`` cycles after the release of ``core_rst_n``: two
+for the reset synchronizer and four for the output pipeline.
 
 Frame buffer and bank swap
 --------------------------
@@ -97,10 +99,11 @@ the word is column 32 * half + i.
 
 The input writes only the back bank and the display reads only the front bank.
 A frame is complete when the last plane word of its last pixel has been
-written. The swap decision is taken at cycle 0 of the slot of row 15: when a
-complete frame waits in the back bank, the banks exchange roles and the frame
-is shown from subframe s + 1 on. A frame completed after that point waits for
-the next subframe. The first swap after core reset sets the front-valid flag,
+written. The swap decision is taken at cycle 1148 of the slot of row 14, which
+is cycle 0 of the slot of row 15 for the scheduler's counter, since that counter
+runs four cycles ahead of the ports. When a complete frame waits in the back
+bank then, the banks exchange roles and the frame is shown from subframe s + 1
+on. A frame completed after that point waits for the next subframe. The first swap after core reset sets the front-valid flag,
 which releases ``chan_en``.
 
 Once the last pixel of a frame has left the clock-crossing FIFO, the input
@@ -114,7 +117,7 @@ Prefetch
 During the slot of row r, the scheduler reads the eleven planes that the slot of
 row r + 1 (mod 16) will show: planes 15 to 6 and plane k of the subframe of that
 slot (plane 0 when it shows none), both halves, 22 reads in each colour SRAM of
-the front bank. The reads start at cycle 8 of the slot, after the swap decision,
+the front bank. The reads start eight cycles after the swap decision point,
 so that the prefetch in slot 15 reads the bank that subframe s + 1 will show.
 Each word is captured at the SRAM, carried along the south band on a registered
 bus with its plane and half tag, and written into the shadow registers of the 32
@@ -254,11 +257,12 @@ reset                   effect
                         falls within three ``link_clk`` cycles. After release, the slot,
                         row and subframe counters start from slot 0 of row 0, subframe 0.
                         Gain SRAM contents are kept.
-``link_rst_n`` alone    ``pix_ready`` falls within three ``link_clk`` cycles. A pixel taken
-                        after ``link_rst_n`` falls is discarded. The frame in progress is
-                        dropped. A frame whose last pixel was taken before ``link_rst_n``
-                        fell is kept and swapped in as usual. The display runs on from the
-                        front bank.
+``link_rst_n`` alone    ``pix_ready`` falls within three ``link_clk`` cycles. Pixels taken
+                        in those cycles, before the synchronizer has seen the reset, still
+                        enter the FIFO; later ones are discarded. The frame in progress when
+                        the reset takes effect is dropped. A frame whose last pixel entered
+                        the FIFO before then is kept and swapped in as usual. The display
+                        runs on from the front bank.
 both                    As core reset.
 ======================= ==================================================================
 
