@@ -19,7 +19,7 @@ module quagga_corner_turn
 );
 
   localparam int SLICE_PIXELS = 32;
-  localparam int INPUT_LATENCY = 6;  // input pop to slice load, in cycles
+  localparam int INPUT_LATENCY = 7;  // input pop to slice load, in cycles
   localparam int WINDOW = INPUT_LATENCY + 1;
   localparam int RESERVED_BITS = $clog2(WINDOW + 1);
   localparam bit SPILL = CT_SLICES > 1;

@@ -41,7 +41,7 @@ module quagga_input
 );
 
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH) + 1;
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
   localparam int LUT_ENTRIES = 32;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
@@ -268,6 +268,7 @@ module quagga_input
   logic [47:0] pixel_read;
   logic [47:0] pixel_wait;
   logic [47:0] pixel_gain;
+  logic [47:0] pixel_multiply;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -287,6 +288,7 @@ module quagga_input
   always_ff @(posedge clk) begin
     pixel_wait <= pixel_read;
     pixel_gain <= pixel_wait;
+    pixel_multiply <= pixel_gain;
   end
 
   // GAIN WRITE FORWARDING
@@ -315,21 +317,23 @@ module quagga_input
   end
 
   // GAIN MULTIPLY
+  // The selected gain is registered before the multiply, since the gain
+  // select and a 16 x 4 product with its sum do not fit one slow-corner cycle.
   logic [COLOURS-1:0][7:0]  gain;
   logic [COLOURS-1:0][19:0] product_low;
   logic [COLOURS-1:0][19:0] product_high;
   logic [COLOURS-1:0][15:0] scaled;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < COLOURS; c++) begin
-      gain[c] = forward_hit_late[c] ? forward_data_late : gain1_dout[c];
+      gain[c] <= forward_hit_late[c] ? forward_data_late : gain1_dout[c];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLOURS; c++) begin
-      product_low[c] <= 20'(pixel_gain[47 - 16 * c -: 16]) * 20'(gain[c][3:0]) + 20'(pixel_gain[47 - 16 * c -: 16]);
-      product_high[c] <= 20'(pixel_gain[47 - 16 * c -: 16]) * 20'(gain[c][7:4]);
+      product_low[c] <= 20'(pixel_multiply[47 - 16 * c -: 16]) * 20'(gain[c][3:0]) + 20'(pixel_multiply[47 - 16 * c -: 16]);
+      product_high[c] <= 20'(pixel_multiply[47 - 16 * c -: 16]) * 20'(gain[c][7:4]);
     end
   end
 

@@ -2,7 +2,7 @@
 package quagga_pkg;
 
   // SIZING
-  localparam int CT_SLICES = 2;  // corner-turn slices per colour, 1 to 3
+  localparam int CT_SLICES = 3;  // corner-turn slices per colour, 1 to 3
 
   // TILE
   localparam int COLUMNS = 64;
