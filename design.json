@@ -18,25 +18,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "link_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "link_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "quagga_tb",
-    "files": ["tb/quagga_model.sv", "tb/quagga_tb.sv"],
+    "files": [
+      "tb/quagga_model.sv",
+      "tb/quagga_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/quagga_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/quagga_lsc/config.tcl", "sdc": ["constraints/quagga_lsc.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/common.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

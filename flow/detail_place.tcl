@@ -1,0 +1,32 @@
+source flow/setup.tcl
+open_stage 4_stitch
+
+# PORT BUFFERS
+buffer_ports
+
+# ELECTRICAL REPAIR
+# This also builds the buffer tree of scan_en, which reaches every flop.
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 $tie_cell/HI
+repair_tie_fanout -separation 2 $tie_cell/LO
+
+# SETUP REPAIR
+# Slew repair leaves long buffer chains on the synchronized core reset,
+# which runs from the east edge over the whole die. Setup repair builds
+# them again for time, and keeps the logic as synthesized.
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement
+
+# SUPPLY CHECK
+check_power_grid -net VPWR
+check_power_grid -net VGND
+run_hook after_detail_place
+
+save_stage 5_place
+write_def $build_dir/5_place.def

@@ -1,0 +1,65 @@
+set top quagga_lsc
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+
+# LIBRARIES
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set slow_lib $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set layer_rc $platform/setRC.tcl
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set sram_libs [lmap master $sram_masters { string cat $build_dir/views/$master.lib }]
+set sram_lefs [lmap master $sram_masters { string cat $build_dir/views/$master.lef }]
+
+# CELLS
+set dont_use {
+    sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__probec_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dlclkp_*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set site unithd
+
+# FLOORPLAN
+set die_width 5220.08
+set die_top 1183.20
+set die_bottom [expr {[info exists ::env(DIE_BOTTOM)] ? $::env(DIE_BOTTOM) : 0.0}]
+set core_margin_x 10.12
+set core_margin_y 10.88
+set pin_order flow/quagga_lsc.pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set macro_halo 5.0
+set frame_buffer_top 1153.10
+set frame_buffer_gap 60.0
+set frame_buffer_middle_gap 100.0
+set gain_top 670.10
+set gain_left 50.14
+set gain_gap 60.0
+
+# POWER GRID
+set rail_width 0.48
+set strap_width 1.2
+set strap_spacing 1.2
+set strap_pitch 27.20
+set strap_offset 13.60
+set top_strap_width 3.2
+set top_strap_spacing 3.2
+set top_strap_pitch 40.80
+set top_strap_offset 6.80
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# PLACEMENT
+set place_density 0.60
+set output_band 120.0
+set scan_chains 8
