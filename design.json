@@ -45,6 +45,7 @@
     "top": "quagga_tb",
     "files": [
       "tb/quagga_model.sv",
+      "tb/quagga_ahb_checker.sv",
       "tb/quagga_tb.sv"
     ],
     "inc": [],
@@ -52,7 +53,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=ahb +seed=2",
+      "+test=startup +seed=3 +subframes=33",
+      "+test=resets +seed=4",
+      "+test=framing +seed=5",
+      "+test=stall +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

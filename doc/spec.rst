@@ -298,5 +298,29 @@ the floorplan section of the integration notes (Quagga-LSC integration notes).
 Size
 ----
 
-The planned size is 34,000 standard cells. The count by unit is filled in at
-the first synthesis.
+The plan put the block at about 34,000 standard cells, with ``CT_SLICES``
+chosen within its range at the first synthesis to come nearest that figure.
+One slice fails the input throughput, and each further slice adds about 2,300
+cells. With two slices the flat synthesis gave 21,865 cells and with three
+24,463, so ``CT_SLICES`` is 3 and the planned size is corrected to 24,500
+cells at synthesis. No logic is added to reach the earlier figure.
+
+The counts below come from the flat synthesis at the slow corner with every
+register kept under its RTL name (commit 9657ffa). Flat synthesis does not
+keep a unit's gates apart, so the cell column gives each unit's own trial
+synthesis, as an estimate.
+
+==================== ========== ==============================
+unit                 registers  cells (unit synthesis)
+==================== ========== ==============================
+corner-turn          4,763      7,661
+output stage         4,691      5,685
+input stage          3,030      8,306
+frame buffer         485        772
+AHB slave            189        304
+scheduler            87         291
+gain SRAM capture    54         -
+row stage            17         -
+reset synchronizers  6          -
+total (flat)         13,322     24,463
+==================== ========== ==============================

@@ -1,0 +1,44 @@
+include tools/simulation.mk
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one failed, and the last line counts
+# them, so that one log shows every miss.
+CHECK_STEPS := function place equivalence early floorplan four-state
+
+.PHONY: check check-function check-place check-equivalence check-early check-four-state
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    if $(MAKE) --no-print-directory check-$$step; then \
+	        passed=$$((passed + 1)); echo "CHECK $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "CHECK $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-function:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
+
+check-place: place
+
+check-equivalence: equivalence-place
+
+check-early: $(BUILD)/5_place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/5_place.def --out build/signoff-early
+
+# FOUR-STATE CHECK
+# No control output may be unknown once reset has acted. The same bench
+# without reset must fail, which shows that the check can see an unknown.
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+FOUR_STATE_FILES = $(RTL_FILES) -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v \
+	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v tb/quagga_xstate_tb.sv
+
+check-four-state:
+	@mkdir -p build/four-state
+	$(RUN_FOUR_STATE) $(FOUR_STATE_FILES) --top quagga_xstate_tb > build/four-state/reset.log 2>&1 || (tail -5 build/four-state/reset.log; exit 1)
+	grep -q "XSTATE PASS" build/four-state/reset.log
+	! $(RUN_FOUR_STATE) $(FOUR_STATE_FILES) --top quagga_xstate_tb +no_reset > build/four-state/no_reset.log 2>&1
+	grep -q "XSTATE FAIL" build/four-state/no_reset.log

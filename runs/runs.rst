@@ -1,0 +1,46 @@
+Runs
+====
+
+Slack is at ss_100C_1v60 with 5% OCV (10% on the SRAMs) and 3% setup
+uncertainty unless the row says otherwise; hold is at ff_n40C_1v95. Each run
+that decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01 trial synthesis, two slices
+     - 11d1469
+     - synthesis
+     - -1.126 (ideal clocks, fan-out wires)
+     - -16.83
+     - not run
+     - not run
+     - not run
+     - 21,865 cells
+   * - r02 synthesis, three slices, gain register
+     - 9657ffa
+     - synthesis
+     - -1.549 (ideal clocks, fan-out wires, 10% late derate)
+     - -23.13
+     - not run
+     - not run
+     - not run
+     - 24,463 cells, 2.68 mm2
+   * - r03 placement
+     - 0772aa0
+     - detailed placement, trial global route
+     - +1.216 (ideal clocks, placement parasitics)
+     - 0
+     - -0.075 (before the clock tree)
+     - 0 after 1 track
+     - not run
+     - 47.8% of the core, 2.86 mm2
