@@ -93,3 +93,5 @@ early: $(BUILD)/5_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+include checks.mk

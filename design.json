@@ -71,9 +71,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/common.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
