@@ -4,7 +4,7 @@ include tools/simulation.mk
 # Every step runs even when an earlier one failed, and the last line counts
 # them, so that one log shows every miss.
 CHECK_STEPS := function place equivalence early floorplan four-state
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check check-function check-place check-equivalence check-early check-four-state
 

@@ -1,10 +1,13 @@
 include = "signoff/quagga_lsc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/final/quagga_lsc"
+
 [files]
 synth = "build/flow/synth/quagga_lsc.v"
-def = "build/flow/final/quagga_lsc.def"
-gds = "build/flow/final/quagga_lsc.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -54,10 +57,27 @@ from = ["u_ahb.input_enable"]
 reason = "a static control bit, taken into the link domain by a two-flop synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_reset_link_sync.*"]
+reason = "the fabric reset is timed on core_clk and enters the link domain through a two-flop synchroniser, where it acts as a synchronous reset"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "link_rst_n"]
-reason = "each reset is taken into the other domain, and link_rst_n into its own, by a two-flop synchroniser"
+from = ["link_rst_n"]
+reason = "the link reset enters the link domain through a two-flop synchroniser and acts as a synchronous reset"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register, table entry or gain is wider than 16 bits; the upper write bits are reserved and ignored"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
