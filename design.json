@@ -58,7 +58,8 @@
       "+test=startup +seed=3 +subframes=33",
       "+test=resets +seed=4",
       "+test=framing +seed=5",
-      "+test=stall +seed=6"
+      "+test=stall +seed=6",
+      "+test=collision +seed=7"
     ]
   },
   "spec": "doc/spec.rst",
