@@ -41,3 +41,8 @@ equivalence-place: $(BUILD)/5_place.odb tools/eqcheck_netlist.tcl
 	@mkdir -p $(BUILD)/eqcheck
 	$(LAYOUT_ENV) EQUIVALENCE_NETLIST=$(BUILD)/eqcheck/place_netlist.v $(RUN_LAYOUT) tools/eqcheck_netlist.tcl > $(BUILD)/eqcheck/place_netlist.log 2>&1
 	$(call equivalence_check,place,$(BUILD)/eqcheck/place_netlist.v,--remove-port scan_out)
+
+# SCAN SHIFT SIMULATION
+# Four states from an unknown start, with the kit's cell models and no
+# timing, so that a chain must flush every unknown within its length.
+RUN_SCAN_SHIFT = $(SIMULATOR) sim --seed 1 --threads 4 +define+FUNCTIONAL +define+UNIT_DELAY= -nospecify
