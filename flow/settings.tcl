@@ -9,8 +9,9 @@ set slow_lib $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-set layer_rc $platform/setRC.tcl
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set layer_rc $platform/setRC.tcl
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set sram_libs [lmap master $sram_masters { string cat $build_dir/views/$master.lib }]
 set sram_lefs [lmap master $sram_masters { string cat $build_dir/views/$master.lef }]
 
@@ -63,3 +64,22 @@ set clock_layers met3-met4
 set place_density 0.60
 set output_band 120.0
 set scan_chains 8
+
+# CLOCK TREE
+# The skew aim is half of the core-domain limit, so that routing and the
+# spread between corners stay inside it.
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_skew_limit 0.6
+set clock_skew_aim 0.3
+set clock_slew_aim 0.18          ;# ns at the slow corner, under 150 ps at typical
+
+# TIMING REPAIR
+set hold_margin 0.1
+set eco_hold_margin 0.03
+set scan_enable_fanout 64
+
+# ANTENNAS AND FILL
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

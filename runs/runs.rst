@@ -44,3 +44,30 @@ that decided something has a record beside this table.
      - 0 after 1 track
      - not run
      - 47.8% of the core, 2.86 mm2
+   * - r04 clock tree and repair
+     - working tree on 976728a
+     - clock tree, setup and hold repair
+     - +0.132 (placement estimates, max RC)
+     - 0
+     - +0.099 (min RC)
+     - not run
+     - not run
+     - 48.3% of the core
+   * - r05 routing to GDS
+     - working tree on 976728a
+     - GDS
+     - +0.605 (extracted, calibre max), sign-off +0.610
+     - 0
+     - +0.053 (extracted, calibre min), sign-off +0.044
+     - 0
+     - 0 router markers
+     - 2.90 mm2, 48% of the core
+   * - r06 first whole sign-off
+     - working tree on 976728a
+     - sign-off: 28 checks passed, lvs (SRAM abstracts in the GDS) and record failed; lvs and drc passed on the mended GDS
+     - +0.610 (sign-off, ss)
+     - 0
+     - +0.044 (sign-off, ff)
+     - 0
+     - 0 DRC, 0 router markers
+     - 48.1% of the core, 32,967 placed cells
