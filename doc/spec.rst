@@ -305,6 +305,10 @@ cells. With two slices the flat synthesis gave 21,865 cells and with three
 24,463, so ``CT_SLICES`` is 3 and the planned size is corrected to 24,500
 cells at synthesis. No logic is added to reach the earlier figure.
 
+The RTL was frozen at commit 9657ffa, with these counts. At the first
+whole sign-off the placed standard cells took 0.524 mm2 and the macros
+2.317 mm2.
+
 The counts below come from the flat synthesis at the slow corner with every
 register kept under its RTL name (commit 9657ffa). Flat synthesis does not
 keep a unit's gates apart, so the cell column gives each unit's own trial

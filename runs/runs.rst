@@ -45,7 +45,7 @@ that decided something has a record beside this table.
      - not run
      - 47.8% of the core, 2.86 mm2
    * - r04 clock tree and repair
-     - working tree on 976728a
+     - 86f5d52
      - clock tree, setup and hold repair
      - +0.132 (placement estimates, max RC)
      - 0
@@ -54,7 +54,7 @@ that decided something has a record beside this table.
      - not run
      - 48.3% of the core
    * - r05 routing to GDS
-     - working tree on 976728a
+     - 86f5d52
      - GDS
      - +0.605 (extracted, calibre max), sign-off +0.610
      - 0
@@ -63,7 +63,7 @@ that decided something has a record beside this table.
      - 0 router markers
      - 2.90 mm2, 48% of the core
    * - r06 first whole sign-off
-     - working tree on 976728a
+     - 86f5d52
      - sign-off: 28 checks passed, lvs (SRAM abstracts in the GDS) and record failed; lvs and drc passed on the mended GDS
      - +0.610 (sign-off, ss)
      - 0
