@@ -236,3 +236,4 @@ clean:
 	rm -rf $(BUILD)
 
 include checks.mk
+include eco/strip/strip.mk
