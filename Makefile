@@ -226,7 +226,8 @@ check-scan: $(FINAL)/$(TOP).v
 signoff: gds
 	signoff run signoff/$(TOP).toml; echo $$? > $(BUILD)/signoff.exit
 	$(MAKE) --no-print-directory -k check-floorplan check-skew check-scan; checks=$$?; \
-	    test $$checks -eq 0 && test "$$(cat $(BUILD)/signoff.exit)" -eq 0
+	    $(MAKE) --no-print-directory strip-signoff; strip=$$?; \
+	    test $$checks -eq 0 && test $$strip -eq 0 && test "$$(cat $(BUILD)/signoff.exit)" -eq 0
 
 # EARLY SIGN-OFF
 early: $(BUILD)/5_place.def
