@@ -72,7 +72,7 @@ that decided something has a record beside this table.
      - 0 DRC, 0 router markers
      - 48.1% of the core, 32,967 placed cells
    * - r07 strip revision, ECO on r06
-     - working tree on 43ffc3e
+     - 33dd821
      - GDS; sign-off lock, frozen, placement, slack, clocks, electrical, routing passed
      - +0.581 (sign-off, ss)
      - 0
