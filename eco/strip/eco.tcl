@@ -3,13 +3,30 @@ set ::clock_tree_built 1
 open_stage 6_fill
 set block [ord::get_db_block]
 
+# CELL SPACING
+# Cells listed in the spacing file broke a layout rule against an abutting
+# neighbour in the sign-off DRC, and get a free site on each side.
+set spacing_file eco/strip/spacing.txt
+set spaced {}
+set spacing [open $spacing_file]
+foreach line [split [read $spacing] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} {
+        error "eco: [lindex $line 0] in $spacing_file is not in the design"
+    }
+    lappend spaced $inst
+}
+close $spacing
+
 # VIOLATIONS
 extract_corners 7_eco_before
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" $setup_slack $hold_slack $electrical]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $spaced]} {
     puts "eco: nothing to mend"
     save_stage 7_eco
     exit
@@ -37,12 +54,15 @@ if {$hold_slack < 0} {
 }
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized ones move.
+# Unchanged cells are locked, so that only new, resized and spaced ones move.
+foreach inst $spaced {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [$inst getPlacementStatus] eq "PLACED" && $inst ni $spaced} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -46,7 +46,7 @@ $(eval $(call strip_stage,3_repair,$(STRIP_BUILD)/2_clock.odb,eco/strip/repair.t
 $(eval $(call strip_stage,4_groute,$(STRIP_BUILD)/3_repair.odb,eco/strip/global_route.tcl))
 $(eval $(call strip_stage,5_route,$(STRIP_BUILD)/4_groute.odb,eco/strip/detail_route.tcl))
 $(eval $(call strip_stage,6_fill,$(STRIP_BUILD)/5_route.odb,eco/strip/fill.tcl))
-$(eval $(call strip_stage,7_eco,$(STRIP_BUILD)/6_fill.odb,eco/strip/eco.tcl))
+$(eval $(call strip_stage,7_eco,$(STRIP_BUILD)/6_fill.odb eco/strip/spacing.txt,eco/strip/eco.tcl))
 
 # FINAL VIEWS
 strip_inputs_final = $(STRIP_BUILD)/7_eco.odb eco/strip/final.tcl $(STRIP_COMMON)
