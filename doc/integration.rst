@@ -4,8 +4,9 @@ Quagga-LSC integration notes
 Quagga-LSC is delivered as a flat hard block in sky130hd, with signal and
 clock routing on met1 to met4 and its supply pins on met5. These notes give
 the outline, the pin placement, the clocks, the power grid and the views that
-chip integration receives. Figures come from the placed base revision at
-commit 0772aa0 unless a run is named.
+chip integration receives. Figures come from the base revision of run r06
+(commit 86f5d52) unless a run is named; the strip revision's are from run
+r08.
 
 Outline
 -------
@@ -21,7 +22,7 @@ die (um)                0, 0 to 5220.08, 1183.20   0, 40 to 5220.08, 1183.20
 core (um)               10.12, 10.88 to            10.12, 51.68 to
                         5209.96, 1172.32           5209.96, 1172.32
 rows                    427                        412
-utilization (placed)    47.8%                      about 49.5%
+utilization (routed)    48.1% (run r06)            50.1% (run r08)
 ======================= ========================== ==========================
 
 The site is 0.46 x 2.72 um and the core margins are 10.12 um in x and
@@ -29,9 +30,10 @@ The site is 0.46 x 2.72 um and the core margins are 10.12 um in x and
 strip cannot hold together with 48% after it: with the same placed area, a
 40 um strip lowers utilization from 48% to 40% only if the strip core is
 200 um high (0.48 H = 0.40 (H + 40)), far below the 416 um frame-buffer
-SRAMs. The base revision therefore sits near 46%, which is what the strip
-revision's 48% leaves. The outline is fixed at RTL freeze from the placed
-area then.
+SRAMs. The base revision should sit near 46%, which is what the strip
+revision's 48% leaves. The present outline was sized before the netlist grew to three
+corner-turn slices, so the strip revision stands at 50.1%; the outline for
+48% is an open item.
 
 Macros
 ------
