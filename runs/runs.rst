@@ -80,3 +80,30 @@ that decided something has a record beside this table.
      - 0
      - 0 router markers
      - 50.1% of the core, 38,245 placed cells
+   * - r08 strip revision, whole sign-off
+     - 33dd821
+     - sign-off: 29 passed; drc (one npc.2 pair) and record failed
+     - +0.581 (sign-off, ss)
+     - 0
+     - +0.090 (sign-off, ff)
+     - 0
+     - 2 npc.2 markers
+     - 50.1% of the core
+   * - r09 recorded whole runs, both revisions
+     - 4dcaf56
+     - sign-off: strip SIGNOFF PASS; base 29 passed, record failed on a stale pending row
+     - +0.581 strip, +0.610 base
+     - 0
+     - +0.090 strip, +0.044 base
+     - 0
+     - 0 DRC markers on both
+     - strip 50.1%, base 48.1%
+   * - r10 base revision, whole sign-off
+     - 10236b7
+     - sign-off: SIGNOFF PASS
+     - +0.610 (sign-off, ss)
+     - 0
+     - +0.044 (sign-off, ff)
+     - 0
+     - 0 DRC markers
+     - 48.1% of the core
