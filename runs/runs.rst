@@ -107,3 +107,12 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers
      - 48.1% of the core
+   * - r11 outline for 48%, first attempt (side build, not landed)
+     - 27ee9ac with a resized outline
+     - GDS; sign-off timing groups passed on the 5392.58 um die
+     - +0.511 (flow, ss)
+     - 0
+     - +0.054 (flow, ff)
+     - 0
+     - not run
+     - strip estimate 48%
