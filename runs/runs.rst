@@ -108,8 +108,8 @@ that decided something has a record beside this table.
      - 0 DRC markers
      - 48.1% of the core
    * - r11 outline for 48%, first attempt (side build, not landed)
-     - 27ee9ac with a resized outline
-     - GDS; sign-off timing groups passed on the 5392.58 um die
+     - 86f5d52 with a resized outline
+     - GDS; sign-off placement, slack, clocks and electrical passed on the 5410.98 um die (setup +0.605, hold +0.050)
      - +0.511 (flow, ss)
      - 0
      - +0.054 (flow, ff)
