@@ -48,10 +48,21 @@ All figures are in ns. Copying the clock gates near their flops took the
 shadow planes' spread down by about 0.2 ns; the copies passed the
 equivalence, RTL, structure and crossing checks in the side build.
 
+Outcome
+-------
+
+With buffers of their own for the 60 reset loads within 1.5 mm of the
+driver, copies of the clock gates near their flops and double spacing on
+every clock level, the base revision on the 5410.98 x 1204.96 um die
+passed the whole sign-off in the side build (SIGNOFF PASS, 29 checks) and
+our floorplan, skew and scan checks. Setup was +0.625 ns at ss, hold
++0.040 ns at ff, core skew 0.537 / 0.279 / 0.176 ns at ss / tt / ff
+(own check), IR drop 0.49% (estimate), base utilization 45.96%, and the
+strip revision is estimated at 47.9%.
+
 Next
 ----
 
-The resized outline needs the reset branch buffers, the clock gate copies
-and a tree with more margin to the 0.6 ns skew limit than 20 ps, then a
-whole sign-off of both revisions. The base revision's whole run on the side
-build had not ended when this record was written.
+The strip ECO has not been run on this base, so the side build is not
+landed: the landed, signed-off outline stays that of r06 to r10 until the
+strip revision passes on the resized base too.
