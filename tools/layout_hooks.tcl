@@ -15,8 +15,14 @@ proc hook_wire_model {rules} {
 
 # CLOCK TREE
 # The tree builder spends skew on timing unless -max_skew bounds it.
+# Each shadow-plane clock gate drives 32 flops spread over half the south
+# band, and the builder balances such a branch only coarsely: on the 5.39 mm
+# outline those flops alone spread over 0.72 ns at ss, and six trees gave a
+# core skew of 0.57 to 0.79 ns. Copies of the integrated gates near their
+# flops, which the tool makes only where equivalence holds, took it to
+# 0.45 ns.
 proc hook_clock_tree_options {} {
-    list -max_skew $::clock_skew_aim -max_slew $::clock_slew_aim
+    list -max_skew $::clock_skew_aim -max_slew $::clock_slew_aim -clone_clock_gates
 }
 
 # The gated branches of the shadow planes run along the whole south edge
