@@ -238,3 +238,4 @@ clean:
 
 include checks.mk
 include eco/strip/strip.mk
+include flow/views.mk
