@@ -85,7 +85,7 @@ $(eval $(call stage_inputs,1_floorplan,$(NETLIST) flow/quagga_lsc.pins,flow/floo
 $(eval $(call stage_inputs,2_scan,$(BUILD)/1_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call stage_inputs,3_global,$(BUILD)/2_scan.odb,flow/global_place.tcl))
 $(eval $(call stage_inputs,4_stitch,$(BUILD)/3_global.odb,flow/scan_stitch.tcl))
-$(eval $(call stage_inputs,5_place,$(BUILD)/4_stitch.odb,flow/detail_place.tcl))
+$(eval $(call stage_inputs,5_place,$(BUILD)/4_stitch.odb flow/reset_branch.tcl,flow/detail_place.tcl))
 $(eval $(call stage_inputs,6_clock,$(BUILD)/5_place.odb,flow/clock_tree.tcl))
 $(eval $(call stage_inputs,7_repair,$(BUILD)/6_clock.odb,flow/clock_repair.tcl))
 $(eval $(call stage_inputs,8_groute,$(BUILD)/7_repair.odb,flow/global_route.tcl))
@@ -180,14 +180,20 @@ report-place: $(BUILD)/5_place.odb flow/report_place.tcl
 	cat $(BUILD)/report_place.log | grep -E "^(worst|tns|Design area)|overflow|Overflow" || true
 
 # FLOORPLAN CHECK
+# The pin order file and the supply feeds of the sign-off configuration are
+# written from the floorplan settings, and must not have drifted from them.
 # The case under tests/cases puts a scan pin below the northern 85% of the
 # west edge, and the check must fail on it.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --chains $(BUILD)/scan_chains.txt \
 	--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 
 check-floorplan: $(BUILD)/5_place.def
+	python3 flow/pin_order.py | diff -q - flow/quagga_lsc.pins
+	python3 signoff/power_sources.py --check signoff/$(TOP).toml
 	$(CHECK_FLOORPLAN)
-	! $(CHECK_FLOORPLAN) --pins tests/cases/scan_pin_below_northern_share.pins
+	sed -f tests/cases/scan_pin_below_northern_share.sed flow/quagga_lsc.pins > $(BUILD)/scan_pin_below.pins
+	! cmp -s flow/quagga_lsc.pins $(BUILD)/scan_pin_below.pins
+	! $(CHECK_FLOORPLAN) --pins $(BUILD)/scan_pin_below.pins
 
 # CLOCK SKEW CHECK
 # Core-domain skew at every corner and the spread of the channel port flops,
@@ -222,10 +228,13 @@ check-scan: $(FINAL)/$(TOP).v
 # Builds whatever is missing up to the GDS, then runs the sign-off command
 # and the project's own checks. Every step runs, and the target fails if
 # any of them failed. The sign-off command stays off the line of the
-# recursive make, so that make -n does not start it.
+# recursive make, so that make -n does not start it. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run signoff/$(TOP).toml; echo $$? > $(BUILD)/signoff.exit
-	$(MAKE) --no-print-directory -k check-floorplan check-skew check-scan; checks=$$?; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.exit
+	$(MAKE) --no-print-directory -k check-floorplan check-skew check-scan check-four-state; checks=$$?; \
 	    $(MAKE) --no-print-directory strip-signoff; strip=$$?; \
 	    test $$checks -eq 0 && test $$strip -eq 0 && test "$$(cat $(BUILD)/signoff.exit)" -eq 0
 

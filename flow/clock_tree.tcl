@@ -21,7 +21,12 @@ if {[llength $sram_clock_pins] != 12} {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}[run_hook clock_tree_options]
+# Every level of the tree above the registers gets double spacing. With the
+# rule on the upper levels alone, the long branches along the south band
+# picked up a third more coupling in the sign-off extraction than in the
+# flow's, and the routed skew came out up to 0.11 ns worse at sign-off.
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -apply_ndr $clock_ndr \
+    {*}[run_hook clock_tree_options]
 run_hook after_clock_tree
 
 # LEGALIZATION

@@ -4,6 +4,13 @@ open_stage 4_stitch
 # PORT BUFFERS
 buffer_ports
 
+# CORE RESET BRANCH
+# The branch buffer is left free here. Kept in place by dont_touch, it cost
+# 0.45 ns of setup and 0.04 ns of skew after the tree in a trial, while the
+# free one served the AHB slave in time once repaired.
+source flow/reset_branch.tcl
+core_reset_branch $reset_branch_reach $reset_branch_cell 0
+
 # ELECTRICAL REPAIR
 # This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement
@@ -12,9 +19,7 @@ repair_tie_fanout -separation 2 $tie_cell/HI
 repair_tie_fanout -separation 2 $tie_cell/LO
 
 # SETUP REPAIR
-# Slew repair leaves long buffer chains on the synchronized core reset,
-# which runs from the east edge over the whole die. Setup repair builds
-# them again for time, and keeps the logic as synthesized.
+# Setup repair keeps the logic as synthesized.
 repair_timing -setup -skip_pin_swap
 
 # LEGALIZATION

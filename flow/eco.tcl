@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

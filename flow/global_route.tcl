@@ -17,6 +17,12 @@ repair_timing -setup -skip_pin_swap
 wire_model min
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+# and2_0 beside a buf_1 breaks npc.2, which only the sign-off decks saw (two
+# port buffers at the east edge). Its cells keep a site clear from here on,
+# which this legalization gives them without touching the built tree.
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -25,12 +25,13 @@ set dont_use {
     sky130_fd_sc_hd__dlclkp_*
 }
 set tie_cell sky130_fd_sc_hd__conb_1
+set npc_padded_cells {sky130_fd_sc_hd__and2_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set site unithd
 
 # FLOORPLAN
-set die_width 5220.08
-set die_top 1183.20
+set die_width 5410.98
+set die_top 1204.96
 set die_bottom [expr {[info exists ::env(DIE_BOTTOM)] ? $::env(DIE_BOTTOM) : 0.0}]
 set core_margin_x 10.12
 set core_margin_y 10.88
@@ -38,10 +39,10 @@ set pin_order flow/quagga_lsc.pins
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set macro_halo 5.0
-set frame_buffer_top 1153.10
+set frame_buffer_top 1173.80
 set frame_buffer_gap 60.0
 set frame_buffer_middle_gap 100.0
-set gain_top 670.10
+set gain_top 690.80
 set gain_left 50.14
 set gain_gap 60.0
 
@@ -63,6 +64,8 @@ set clock_layers met3-met4
 # PLACEMENT
 set place_density 0.60
 set output_band 120.0
+set reset_branch_reach 1500.0    ;# um from the core reset driver
+set reset_branch_cell sky130_fd_sc_hd__buf_8
 set scan_chains 8
 
 # CLOCK TREE
@@ -73,6 +76,7 @@ set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set clock_skew_limit 0.6
 set clock_skew_aim 0.3
 set clock_slew_aim 0.18          ;# ns at the slow corner, under 150 ps at typical
+set clock_ndr full               ;# double spacing on every level above the registers
 
 # TIMING REPAIR
 set hold_margin 0.1

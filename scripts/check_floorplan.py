@@ -14,7 +14,7 @@ NORTHERN_SHARE = 0.85   # west and east pins stay in this share of both revision
 SRAM_GRID = (6.9, 0.8)  # SRAM top edges sit this far above a multiple of the pitch
 MIN_TAPPED_ROW = 14.0   # shorter row pieces beside a macro get no tap
 GAIN_CLEARANCE = 60.0   # gain SRAM tops below the frame-buffer row
-UTILIZATION_LIMIT = 50.0
+UTILIZATION_LIMIT = 48.0  # the strip revision's target, which bounds the base too
 BALANCE = 1.10          # longest over shortest core-domain chain
 EDGE_OF_PREFIX = {"chan_": "south", "row_": "north", "pix_": "west", "scan_": "west", "link_": "west",
                   "ahb_": "east", "core_": "east"}
@@ -269,12 +269,12 @@ def check_routing(report, layout, settings):
     report.check("routing.layers", faults)
 
 
-def check_utilization(report, layout, sizes):
+def check_utilization(report, layout, sizes, limit):
     core = (layout.core[2] - layout.core[0]) * (layout.core[3] - layout.core[1])
     missing = sorted({master for master, *_ in layout.components.values() if master not in sizes})
     used = sum(math.prod(sizes[master]) for master, *_ in layout.components.values() if master in sizes and "fill" not in master)
     share = 100.0 * used / core
-    faults = [f"{share:.1f}% of the core is used, over {UTILIZATION_LIMIT}%"] if share > UTILIZATION_LIMIT else []
+    faults = [f"{share:.1f}% of the core is used, over {limit}%"] if share > limit else []
     report.check("utilization", faults + [f"no size for {master}" for master in missing], f"{share:.1f}% of the core")
 
 
@@ -352,6 +352,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--utilization-only", action="store_true",
+                        help="only the utilization, for a routed layout whose buffers the chain trace does not follow")
+    parser.add_argument("--utilization-limit", type=float, default=UTILIZATION_LIMIT)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -359,11 +362,15 @@ def main():
     sizes = read_lef_sizes(args.lef)
     macros = macro_boxes(layout, sizes)
     report = Report()
+    if args.utilization_only:
+        check_utilization(report, layout, sizes, args.utilization_limit)
+        print(f"{report.failed} check(s) failed")
+        return 1 if report.failed else 0
     check_pins(report, layout, read_pin_order(args.pins), macros)
     check_macros(report, layout, macros, settings)
     check_keepouts(report, layout, macros, sizes, settings)
     check_routing(report, layout, settings)
-    check_utilization(report, layout, sizes)
+    check_utilization(report, layout, sizes, args.utilization_limit)
     check_scan(report, layout, args.chains, settings)
     print(f"{report.failed} check(s) failed")
     return 1 if report.failed else 0
