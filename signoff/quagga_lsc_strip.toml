@@ -106,62 +106,62 @@ reason = "scan chains are stitched by location after global placement"
 # net lay in the strip and is gone.
 [power.sources]
 VGND = [
-    ["met5", 1.60, 58.48], ["met5", 5218.48, 58.48],
-    ["met5", 1.60, 99.28], ["met5", 5218.48, 99.28],
-    ["met5", 1.60, 140.08], ["met5", 5218.48, 140.08],
-    ["met5", 1.60, 180.88], ["met5", 5218.48, 180.88],
-    ["met5", 1.60, 221.68], ["met5", 5218.48, 221.68],
-    ["met5", 1.60, 262.48], ["met5", 5218.48, 262.48],
-    ["met5", 1.60, 303.28], ["met5", 5218.48, 303.28],
-    ["met5", 1.60, 344.08], ["met5", 5218.48, 344.08],
-    ["met5", 1.60, 384.88], ["met5", 5218.48, 384.88],
-    ["met5", 1.60, 425.68], ["met5", 5218.48, 425.68],
-    ["met5", 1.60, 466.48], ["met5", 5218.48, 466.48],
-    ["met5", 1.60, 507.28], ["met5", 5218.48, 507.28],
-    ["met5", 1.60, 548.08], ["met5", 5218.48, 548.08],
-    ["met5", 1.60, 588.88], ["met5", 5218.48, 588.88],
-    ["met5", 1.60, 629.68], ["met5", 5218.48, 629.68],
-    ["met5", 1.60, 670.48], ["met5", 5218.48, 670.48],
-    ["met5", 1.60, 711.28], ["met5", 5218.48, 711.28],
-    ["met5", 1.60, 752.08], ["met5", 5218.48, 752.08],
-    ["met5", 1.60, 792.88], ["met5", 5218.48, 792.88],
-    ["met5", 1.60, 833.68], ["met5", 5218.48, 833.68],
-    ["met5", 1.60, 874.48], ["met5", 5218.48, 874.48],
-    ["met5", 1.60, 915.28], ["met5", 5218.48, 915.28],
-    ["met5", 1.60, 956.08], ["met5", 5218.48, 956.08],
-    ["met5", 1.60, 996.88], ["met5", 5218.48, 996.88],
-    ["met5", 1.60, 1037.68], ["met5", 5218.48, 1037.68],
-    ["met5", 1.60, 1078.48], ["met5", 5218.48, 1078.48],
-    ["met5", 1.60, 1119.28], ["met5", 5218.48, 1119.28],
-    ["met5", 1.60, 1160.08], ["met5", 5218.48, 1160.08],
+    ["met5", 1.60, 58.48], ["met5", 5409.38, 58.48],
+    ["met5", 1.60, 99.28], ["met5", 5409.38, 99.28],
+    ["met5", 1.60, 140.08], ["met5", 5409.38, 140.08],
+    ["met5", 1.60, 180.88], ["met5", 5409.38, 180.88],
+    ["met5", 1.60, 221.68], ["met5", 5409.38, 221.68],
+    ["met5", 1.60, 262.48], ["met5", 5409.38, 262.48],
+    ["met5", 1.60, 303.28], ["met5", 5409.38, 303.28],
+    ["met5", 1.60, 344.08], ["met5", 5409.38, 344.08],
+    ["met5", 1.60, 384.88], ["met5", 5409.38, 384.88],
+    ["met5", 1.60, 425.68], ["met5", 5409.38, 425.68],
+    ["met5", 1.60, 466.48], ["met5", 5409.38, 466.48],
+    ["met5", 1.60, 507.28], ["met5", 5409.38, 507.28],
+    ["met5", 1.60, 548.08], ["met5", 5409.38, 548.08],
+    ["met5", 1.60, 588.88], ["met5", 5409.38, 588.88],
+    ["met5", 1.60, 629.68], ["met5", 5409.38, 629.68],
+    ["met5", 1.60, 670.48], ["met5", 5409.38, 670.48],
+    ["met5", 1.60, 711.28], ["met5", 5409.38, 711.28],
+    ["met5", 1.60, 752.08], ["met5", 5409.38, 752.08],
+    ["met5", 1.60, 792.88], ["met5", 5409.38, 792.88],
+    ["met5", 1.60, 833.68], ["met5", 5409.38, 833.68],
+    ["met5", 1.60, 874.48], ["met5", 5409.38, 874.48],
+    ["met5", 1.60, 915.28], ["met5", 5409.38, 915.28],
+    ["met5", 1.60, 956.08], ["met5", 5409.38, 956.08],
+    ["met5", 1.60, 996.88], ["met5", 5409.38, 996.88],
+    ["met5", 1.60, 1037.68], ["met5", 5409.38, 1037.68],
+    ["met5", 1.60, 1078.48], ["met5", 5409.38, 1078.48],
+    ["met5", 1.60, 1119.28], ["met5", 5409.38, 1119.28],
+    ["met5", 1.60, 1160.08], ["met5", 5409.38, 1160.08],
 ]
 VPWR = [
-    ["met5", 1.60, 64.88], ["met5", 5218.48, 64.88],
-    ["met5", 1.60, 105.68], ["met5", 5218.48, 105.68],
-    ["met5", 1.60, 146.48], ["met5", 5218.48, 146.48],
-    ["met5", 1.60, 187.28], ["met5", 5218.48, 187.28],
-    ["met5", 1.60, 228.08], ["met5", 5218.48, 228.08],
-    ["met5", 1.60, 268.88], ["met5", 5218.48, 268.88],
-    ["met5", 1.60, 309.68], ["met5", 5218.48, 309.68],
-    ["met5", 1.60, 350.48], ["met5", 5218.48, 350.48],
-    ["met5", 1.60, 391.28], ["met5", 5218.48, 391.28],
-    ["met5", 1.60, 432.08], ["met5", 5218.48, 432.08],
-    ["met5", 1.60, 472.88], ["met5", 5218.48, 472.88],
-    ["met5", 1.60, 513.68], ["met5", 5218.48, 513.68],
-    ["met5", 1.60, 554.48], ["met5", 5218.48, 554.48],
-    ["met5", 1.60, 595.28], ["met5", 5218.48, 595.28],
-    ["met5", 1.60, 636.08], ["met5", 5218.48, 636.08],
-    ["met5", 1.60, 676.88], ["met5", 5218.48, 676.88],
-    ["met5", 1.60, 717.68], ["met5", 5218.48, 717.68],
-    ["met5", 1.60, 758.48], ["met5", 5218.48, 758.48],
-    ["met5", 1.60, 799.28], ["met5", 5218.48, 799.28],
-    ["met5", 1.60, 840.08], ["met5", 5218.48, 840.08],
-    ["met5", 1.60, 880.88], ["met5", 5218.48, 880.88],
-    ["met5", 1.60, 921.68], ["met5", 5218.48, 921.68],
-    ["met5", 1.60, 962.48], ["met5", 5218.48, 962.48],
-    ["met5", 1.60, 1003.28], ["met5", 5218.48, 1003.28],
-    ["met5", 1.60, 1044.08], ["met5", 5218.48, 1044.08],
-    ["met5", 1.60, 1084.88], ["met5", 5218.48, 1084.88],
-    ["met5", 1.60, 1125.68], ["met5", 5218.48, 1125.68],
-    ["met5", 1.60, 1166.48], ["met5", 5218.48, 1166.48],
+    ["met5", 1.60, 64.88], ["met5", 5409.38, 64.88],
+    ["met5", 1.60, 105.68], ["met5", 5409.38, 105.68],
+    ["met5", 1.60, 146.48], ["met5", 5409.38, 146.48],
+    ["met5", 1.60, 187.28], ["met5", 5409.38, 187.28],
+    ["met5", 1.60, 228.08], ["met5", 5409.38, 228.08],
+    ["met5", 1.60, 268.88], ["met5", 5409.38, 268.88],
+    ["met5", 1.60, 309.68], ["met5", 5409.38, 309.68],
+    ["met5", 1.60, 350.48], ["met5", 5409.38, 350.48],
+    ["met5", 1.60, 391.28], ["met5", 5409.38, 391.28],
+    ["met5", 1.60, 432.08], ["met5", 5409.38, 432.08],
+    ["met5", 1.60, 472.88], ["met5", 5409.38, 472.88],
+    ["met5", 1.60, 513.68], ["met5", 5409.38, 513.68],
+    ["met5", 1.60, 554.48], ["met5", 5409.38, 554.48],
+    ["met5", 1.60, 595.28], ["met5", 5409.38, 595.28],
+    ["met5", 1.60, 636.08], ["met5", 5409.38, 636.08],
+    ["met5", 1.60, 676.88], ["met5", 5409.38, 676.88],
+    ["met5", 1.60, 717.68], ["met5", 5409.38, 717.68],
+    ["met5", 1.60, 758.48], ["met5", 5409.38, 758.48],
+    ["met5", 1.60, 799.28], ["met5", 5409.38, 799.28],
+    ["met5", 1.60, 840.08], ["met5", 5409.38, 840.08],
+    ["met5", 1.60, 880.88], ["met5", 5409.38, 880.88],
+    ["met5", 1.60, 921.68], ["met5", 5409.38, 921.68],
+    ["met5", 1.60, 962.48], ["met5", 5409.38, 962.48],
+    ["met5", 1.60, 1003.28], ["met5", 5409.38, 1003.28],
+    ["met5", 1.60, 1044.08], ["met5", 5409.38, 1044.08],
+    ["met5", 1.60, 1084.88], ["met5", 5409.38, 1084.88],
+    ["met5", 1.60, 1125.68], ["met5", 5409.38, 1125.68],
+    ["met5", 1.60, 1166.48], ["met5", 5409.38, 1166.48],
 ]

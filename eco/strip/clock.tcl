@@ -5,7 +5,8 @@ wire_model max
 
 # CLOCK TREE
 # The base tree is replaced: the output stage and its sinks moved north.
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}[run_hook clock_tree_options]
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -apply_ndr $clock_ndr \
+    {*}[run_hook clock_tree_options]
 run_hook after_clock_tree
 
 # LEGALIZATION

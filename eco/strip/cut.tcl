@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_db $::env(BASE_DATABASE)
 read_constraints
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

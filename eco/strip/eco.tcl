@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 6_fill
+open_stage 7_skew
 set block [ord::get_db_block]
 
 # CELL SPACING
@@ -21,14 +21,14 @@ foreach line [split [read $spacing] \n] {
 close $spacing
 
 # VIOLATIONS
-extract_corners 7_eco_before
+extract_corners 8_eco_before
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" $setup_slack $hold_slack $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $spaced]} {
     puts "eco: nothing to mend"
-    save_stage 7_eco
+    save_stage 8_eco
     exit
 }
 
@@ -55,6 +55,7 @@ if {$hold_slack < 0} {
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new, resized and spaced ones move.
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 foreach inst $spaced {
     set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
 }
@@ -96,16 +97,16 @@ global_route -end_incremental
 # ROUTE AND FILL
 set report_dir $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-if {[check_antennas -report_file $report_dir/7_eco_antenna.rpt] > 0} {
+detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+if {[check_antennas -report_file $report_dir/8_eco_antenna.rpt] > 0} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    check_antennas -report_file $report_dir/7_eco_antenna.rpt
+    detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    check_antennas -report_file $report_dir/8_eco_antenna.rpt
 }
 filler_placement $fill_cells
 global_connect
 check_placement
-save_stage 7_eco
+save_stage 8_eco
 
-extract_corners 7_eco
-report_stage 7_eco
+extract_corners 8_eco
+report_stage 8_eco

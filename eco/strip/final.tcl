@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 7_eco
+open_stage 9_diodes
 set final_dir $build_dir/final
 file mkdir $final_dir
 

@@ -20,6 +20,7 @@ repair_timing -setup -skip_pin_swap
 wire_model min
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 global_route -end_incremental

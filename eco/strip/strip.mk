@@ -13,7 +13,7 @@ include tools/strip.mk
 STRIP_ENV = FLOW_BUILD=$(STRIP_BUILD) DIE_BOTTOM=$(STRIP_DIE_BOTTOM) BASE_DATABASE=$(FINAL)/$(TOP).odb LAYOUT_HOOKS=$(STRIP_HOOKS)
 STRIP_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $(STRIP_HOOKS) $(STRIP_VIEWS)
 
-.PHONY: strip strip-pins strip-skew strip-scan strip-signoff
+.PHONY: strip strip-pins strip-skew strip-scan strip-floorplan strip-signoff
 
 strip: $(STRIP_FINAL)/$(TOP).gds $(STRIP_FINAL)/$(TOP).png
 
@@ -42,14 +42,16 @@ endef
 
 $(eval $(call strip_stage,1_cut,$(FINAL)/$(TOP).odb,eco/strip/cut.tcl))
 $(eval $(call strip_stage,2_clock,$(STRIP_BUILD)/1_cut.odb,eco/strip/clock.tcl))
-$(eval $(call strip_stage,3_repair,$(STRIP_BUILD)/2_clock.odb,eco/strip/repair.tcl))
+$(eval $(call strip_stage,3_repair,$(STRIP_BUILD)/2_clock.odb flow/reset_branch.tcl,eco/strip/repair.tcl))
 $(eval $(call strip_stage,4_groute,$(STRIP_BUILD)/3_repair.odb,eco/strip/global_route.tcl))
 $(eval $(call strip_stage,5_route,$(STRIP_BUILD)/4_groute.odb,eco/strip/detail_route.tcl))
 $(eval $(call strip_stage,6_fill,$(STRIP_BUILD)/5_route.odb,eco/strip/fill.tcl))
-$(eval $(call strip_stage,7_eco,$(STRIP_BUILD)/6_fill.odb eco/strip/spacing.txt,eco/strip/eco.tcl))
+$(eval $(call strip_stage,7_skew,$(STRIP_BUILD)/6_fill.odb eco/strip/clock_latencies.tcl,eco/strip/skew.tcl))
+$(eval $(call strip_stage,8_eco,$(STRIP_BUILD)/7_skew.odb eco/strip/spacing.txt,eco/strip/eco.tcl))
+$(eval $(call strip_stage,9_diodes,$(STRIP_BUILD)/8_eco.odb eco/strip/antenna_check.tcl,eco/strip/diodes.tcl))
 
 # FINAL VIEWS
-strip_inputs_final = $(STRIP_BUILD)/7_eco.odb eco/strip/final.tcl $(STRIP_COMMON)
+strip_inputs_final = $(STRIP_BUILD)/9_diodes.odb eco/strip/final.tcl $(STRIP_COMMON)
 strip_command_final = $(STRIP_ENV) $(RUN_LAYOUT) eco/strip/final.tcl
 
 $(STRIP_FINAL)/$(TOP).def $(STRIP_FINAL)/$(TOP).v &: $(STRIP_STAMPS)/final.sha256
@@ -96,12 +98,27 @@ strip-scan: $(STRIP_FINAL)/$(TOP).v
 	$(RUN_SCAN_SHIFT) $(SCAN_FILES) $(STRIP_FINAL)/$(TOP).v --top scan_shift_tb $(SCAN_LENGTHS) > $(STRIP_BUILD)/scan/shift.log 2>&1; \
 	    status=$$?; grep "^scan:" $(STRIP_BUILD)/scan/shift.log; exit $$status
 
+# UTILIZATION
+# The outline is sized for 48% in this revision, standard cells with taps
+# plus SRAMs over the core. The case under tests/cases drops the rows below
+# y = 300 um from a copy, and the check must fail on it.
+STRIP_UTILIZATION = python3 scripts/check_floorplan.py --utilization-only \
+	--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),--lef $(STRIP_BUILD)/views/$(sram).lef)
+
+strip-floorplan: $(STRIP_FINAL)/$(TOP).def
+	$(STRIP_UTILIZATION) --def $(STRIP_FINAL)/$(TOP).def
+	python3 signoff/power_sources.py --die-bottom $(STRIP_DIE_BOTTOM) --check signoff/$(TOP)_strip.toml
+	sed -f tests/cases/strip_core_shrunk.sed $(STRIP_FINAL)/$(TOP).def > $(STRIP_BUILD)/core_shrunk.def
+	! cmp -s $(STRIP_FINAL)/$(TOP).def $(STRIP_BUILD)/core_shrunk.def
+	! $(STRIP_UTILIZATION) --def $(STRIP_BUILD)/core_shrunk.def > $(STRIP_BUILD)/core_shrunk.log
+	grep -q "FAIL utilization" $(STRIP_BUILD)/core_shrunk.log
+
 # SIGN-OFF
 # Every step runs, and the target fails if any of them failed.
 strip-signoff: strip
 	@failed=0; \
-	signoff run signoff/$(TOP)_strip.toml || failed=1; \
-	for check in pins equivalence skew scan; do \
+	signoff run signoff/$(TOP)_strip.toml $(SIGNOFF_FLAGS) || failed=1; \
+	for check in pins equivalence skew scan floorplan; do \
 	    $(MAKE) --no-print-directory strip-$$check || { failed=1; echo "strip-$$check FAILED"; }; \
 	done; \
 	exit $$failed
