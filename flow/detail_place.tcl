@@ -6,8 +6,8 @@ buffer_ports
 
 # CORE RESET BRANCH
 # The branch buffer is left free here. Kept in place by dont_touch, it cost
-# 0.45 ns of setup and 0.04 ns of skew after the tree in a trial, while the
-# free one served the AHB slave in time once repaired.
+# 0.45 ns of setup and 0.14 ns of skew on the routed layout in a trial (run
+# r12), while the free one served the AHB slave in time once repaired.
 source flow/reset_branch.tcl
 core_reset_branch $reset_branch_reach $reset_branch_cell 0
 

@@ -33,9 +33,10 @@ puts [format "skew: %d flops, latency %.3f to %.3f ns, skew %.3f" [llength $valu
 # EARLY FLOPS
 # Flops more than the aim ahead of the latest get a clock buffer of their
 # own on their leaf net. One buffer adds more than the largest shortfall,
-# and every flop that takes it stays ahead of the latest.
+# and every flop that takes it stays ahead of the latest. The buffer is of
+# the leaf driver's size, since a clkbuf_2 under up to 30 flops broke the
+# 150 ps clock slew limit at tt.
 set skew_aim 0.55                       ;# ns at ss, 50 ps under the limit
-set delay_cell sky130_fd_sc_hd__clkbuf_2
 set early {}
 dict for {pin latency} $latencies {
     if {$latency < $latest - $skew_aim} {
@@ -69,8 +70,14 @@ dict for {net pins} $early {
         set y [expr {$y + $inst_y}]
     }
     set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pins] -buffer_name clock_skew -net_name clock_skew \
+    set driver [get_property [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]] ref_name]
+    if {![string match sky130_fd_sc_hd__clkbuf_* $driver]} {
+        set driver sky130_fd_sc_hd__clkbuf_8
+    }
+    insert_buffer -buffer_cell $driver -load_pins [get_pins $pins] -buffer_name clock_skew -net_name clock_skew \
         -location $location
+    puts "skew: [llength $pins] flops of $net behind a $driver"
+
 }
 
 # LEGALIZATION
