@@ -24,6 +24,14 @@ gds = "$layout.gds"
 start = "build/flow/final/quagga_lsc.def"
 keep = ["ports", "logic", "pin_order"]
 
+# UTILIZATION
+# The outline is sized for 48% in this revision, cells with taps and SRAMs
+# over the core. The project's own check holds the same bound on the DEF
+# (make strip-floorplan).
+[[goal]]
+figure = "utilisation_pct"
+max = 48.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
