@@ -111,8 +111,12 @@ First review
      - minor
      - Strip core 5.2 x 1.122 mm, base core 5.2 x 1.162 mm; "about 40%" is out
        of reach because the core would be about 240 um high against 416 um
-       macros.
-     - Utilization in the floorplan check, on both revisions.
+       macros. At RTL freeze the netlist had grown to three slices, and the
+       outline was sized again from the measured areas: strip core 5390.74 x
+       1142.40 um, base core 5390.74 x 1183.20 um.
+     - Utilization against 48% in the floorplan check on the base revision's
+       placement and on the routed strip revision (``make strip-floorplan``,
+       47.7% in run r14).
    * - DR-11
      - The link domain has about 900 flops against about 1,500 in each core
        chain, so the eight chains cannot all be balanced.

@@ -4,9 +4,8 @@ Quagga-LSC integration notes
 Quagga-LSC is delivered as a flat hard block in sky130hd, with signal and
 clock routing on met1 to met4 and its supply pins on met5. These notes give
 the outline, the pin placement, the clocks, the power grid and the views that
-chip integration receives. Figures come from the base revision of run r06
-(commit 86f5d52) unless a run is named; the strip revision's are from run
-r08.
+chip integration receives. Figures come from run r14, the single
+``make signoff`` from a clean checkout, unless another run is named.
 
 Outline
 -------
@@ -18,22 +17,42 @@ and keeps the base coordinate frame, so its die starts at y = 40 um.
 ======================= ========================== ==========================
 item                    base revision              strip revision
 ======================= ========================== ==========================
-die (um)                0, 0 to 5220.08, 1183.20   0, 40 to 5220.08, 1183.20
+die (um)                0, 0 to 5410.98, 1204.96   0, 40 to 5410.98, 1204.96
 core (um)               10.12, 10.88 to            10.12, 51.68 to
-                        5209.96, 1172.32           5209.96, 1172.32
-rows                    427                        412
-utilization (routed)    48.1% (run r06)            50.1% (run r08)
+                        5400.86, 1194.08           5400.86, 1194.08
+rows                    435                        420
+core area (mm2)         6.378                      6.158
+taps                    53,285                     50,165
+utilization             46.0%                      47.7%
 ======================= ========================== ==========================
 
 The site is 0.46 x 2.72 um and the core margins are 10.12 um in x and
-10.88 um in y, whole sites and rows. The requirement's "about 40%" before the
-strip cannot hold together with 48% after it: with the same placed area, a
-40 um strip lowers utilization from 48% to 40% only if the strip core is
-200 um high (0.48 H = 0.40 (H + 40)), far below the 416 um frame-buffer
-SRAMs. The base revision should sit near 46%, which is what the strip
-revision's 48% leaves. The present outline was sized before the netlist grew to three
-corner-turn slices, so the strip revision stands at 50.1%; the outline for
-48% is an open item.
+10.88 um in y, whole sites and rows. Rows stay on the base grid, so the
+strip core starts 15 rows (40.8 um) above the base core.
+
+Utilization is taken as standard cells with taps, plus SRAMs, over the
+core, on the routed layout. We sized the strip core from the areas that
+sign-off measured on the base revision (run r11):
+
+- The nine SRAMs take 2.317 mm2.
+- The base revision's cells take 0.548 mm2. This includes 1,158 copies of
+  clock gates that the tree builder places near their flops (about
+  0.025 mm2).
+- The strip ECO adds hold and repair cells. On the earlier 5220 um outline
+  it added 0.022 mm2 to the base's 0.524 mm2, and we allowed the same.
+- Taps take about 1% of the core.
+
+These give 2.950 mm2 in the strip revision, which is 47.9% of a strip core
+of 6.158 mm2. At 4.5:1 that is 420 rows of 11,719 sites (5390.74 x
+1142.40 um), and the base core adds 15 rows. The base die is 5410.98 x
+1204.96 um (4.49:1). One row more or less moves the strip figure by about
+0.1 point. The routed strip revision came out at 47.7%.
+
+The requirement's "about 40%" before the strip cannot hold together with
+48% after it. With the same placed area, a 40 um strip lowers utilization
+from 48% to 40% only if the strip core is 200 um high (0.48 H = 0.40 (H +
+40)), far below the 416 um frame-buffer SRAMs. The base revision therefore
+sits near 46%, which is what the strip revision's 48% leaves.
 
 Macros
 ------
@@ -45,42 +64,51 @@ separate neighbours.
 ====================== ===================================== =============================
 macros                 place (lower-left x, y in um)         reason
 ====================== ===================================== =============================
-frame buffers, one row x 770.04, 1513.40, 2256.76 (red bank  under the north core edge,
-(red bank 0, red bank  0 to green bank 0), 3040.14, 3783.50,  port-0 pins facing the south
-1, green, blue)        4526.86; y 736.56                     band; colour pairs share their
+frame buffers, one row x 960.94, 1704.30, 2447.66 (red bank  under the north core edge,
+(red bank 0, red bank  0 to green bank 0), 3231.04, 3974.40,  port-0 pins facing the south
+1, green, blue)        4717.76; y 757.26                     band; colour pairs share their
                                                              bank select; flush with the
                                                              east core edge
-gain SRAMs             x 50.14, 565.80, 1081.46; y 223.64    west third, port-1 pins facing
+gain SRAMs             x 50.14, 565.80, 1081.46; y 244.34    west third, port-1 pins facing
                                                              the input stage in the
                                                              north-west corner
 ====================== ===================================== =============================
 
-The 100 um gap in the middle of the frame-buffer row (x 2939.86 to 3040.14)
-carries the row pins and the row port flops. About 19 um of standard-cell
-rows lie above the frame-buffer row for the tied port-1 inputs of those
-macros. The gain row's top lies 66 um below the frame-buffer row. Soft
-blockages keep logic out of the channels between SRAMs and of the west
-channel beside the gain row.
+The frame-buffer tops lie at 1173.80 um, the highest grid line that leaves a
+tapped row piece above them: 20.28 um of rows carry the tied port-1 inputs
+of those macros. The gain tops lie at 690.80 um, the highest grid line at
+least 60 um below the frame-buffer row, which leaves 66.46 um. The 100 um
+gap in the middle of the frame-buffer row (x 3130.76 to 3231.04) carries the
+row pins and the row port flops. Soft blockages keep logic out of the
+channels between SRAMs and of the west channel beside the gain row.
 
 Pins
 ----
 
 The pin order file ``flow/quagga_lsc.pins`` is the team's pin order file for
 chip integration. It gives each port's edge, layer and position, and the
-floorplan script places pins from it.
+floorplan script places pins from it. ``flow/pin_order.py`` writes it from
+the floorplan settings, and the floorplan check fails when the two differ.
 
 ================================= ======= ================================ ============
 pins                              edge    range (um)                       pitch (um)
 ================================= ======= ================================ ============
-``chan_en[191:0]``, ``chan_pre``  south   x 23.69 to 5196.39, index order  about 26.94
-``row_sel[15:0]``, ``row_dis``    north   x 2952.97 to 3026.57             4.6
-``pix_*``, ``link_*``             west    y 700 to 1160                    about 8.7
-``scan_*``                        west    y 230 to 640                     about 24
-``ahb_*``, ``core_*``             east    y 230.18 to 719.78               about 5.4
+``chan_en[191:0]``, ``chan_pre``  south   x 24.15 to 5386.83, index order  about 27.93
+``row_sel[15:0]``, ``row_dis``    north   x 3143.87 to 3217.47             4.6
+``pix_*``, ``link_*``             west    y 710.94 to 1174.02              about 8.7
+``scan_*``                        west    y 234.94 to 670.82               about 25.6
+``ahb_*``, ``core_*``             east    y 234.94 to 737.46               about 5.5
 ================================= ======= ================================ ============
 
-West and east pins lie above y = 211.48 um, which is the northern 85% of the
-strip revision's edge (40 + 0.15 x 1143.2 um), and so of the base edge too.
+The south edge has one slot per pin over the core width, with ``chan_pre``
+between ``chan_en[95]`` and ``chan_en[96]``. The row pins are centred in the
+middle gap of the frame-buffer row. Every other range keeps 20 um from what
+bounds it: the northern 85% line, the gain row's top, the frame-buffer row's
+bottom (east) and the core top (west). Pins lie on the nearest met2 or met3
+track.
+
+West and east pins lie above y = 214.74 um, which is the northern 85% of the
+strip revision's edge (40 + 0.15 x 1164.96 um), and so of the base edge too.
 In the strip revision the north, west and east pins keep their exact
 coordinates and the south pins move north by 40 um with unchanged x.
 
@@ -110,6 +138,30 @@ SRAM. Drop figures rest on typical-only SRAM models and are estimates.
 Views
 -----
 
-The hand-off holds, for each revision, the GDS, the LEF abstract, Liberty
-timing models for the slow and fast corners, the final netlist, SPEF and
-the SDC, built by ``make`` from a clean checkout.
+``make handoff`` writes, for each revision, the views below into
+``build/flow/handoff/base`` and ``build/flow/handoff/strip``.
+
+======================================= =====================================================
+view                                    contents
+======================================= =====================================================
+``quagga_lsc.gds``                      the merged layout, SRAMs included
+``quagga_lsc.lef``                      abstract: signal pins on met2 and met3, VPWR and VGND
+                                        on met5, every layer up to met4 obstructed
+``quagga_lsc.v``                        final netlist, without fill and taps
+``quagga_lsc_{ss,tt,ff}.spef``          parasitics of the max, nominal and min RC rules
+``quagga_lsc_<corner>.lib``             timing models at ss_100C_1v60, tt_025C_1v80 and
+                                        ff_n40C_1v95
+``quagga_lsc_{func,shift}.sdc``         each mode's constraints as read on the final layout
+``quagga_lsc.pins``                     the pin order file
+======================================= =====================================================
+
+Each timing model is written in a session that loads its own corner alone.
+With the slow corner loaded as well, the fast model would take the slow
+clock-to-output and hide hold misses at the chip's top. The models rest on
+the SRAMs' typical-only views, so their SRAM paths are estimates. They leave
+out exceptions that name ``-to`` or ``-through`` points, which adds
+pessimistic checks of ``core_rst_n`` against ``link_clk``: these may be
+ignored, since that reset enters the link domain through a synchronizer.
+The strip revision's abstract has ``ORIGIN 0 -40`` and ``FOREIGN quagga_lsc
+0 40``, so that its footprint starts at its own die edge while the GDS
+keeps the base coordinates.

@@ -293,7 +293,8 @@ under the north core edge and the gain SRAMs in a second row in the west third.
 The output stage runs along the whole south edge under its pins, the AHB slave
 sits at the east edge and the input stage in the north-west, beside the pixel
 pins. The derivation of the outline, the macro places and the pin ranges is in
-the floorplan section of the integration notes (Quagga-LSC integration notes).
+the Outline, Macros and Pins sections of the integration notes (Quagga-LSC
+integration notes).
 
 Size
 ----
@@ -307,7 +308,9 @@ cells at synthesis. No logic is added to reach the earlier figure.
 
 The RTL was frozen at commit 9657ffa, with these counts. At the first
 whole sign-off the placed standard cells took 0.524 mm2 and the macros
-2.317 mm2.
+2.317 mm2. Sized from those areas for 48% in the strip revision, the base
+die is 5410.98 x 1204.96 um (435 rows) and the strip revision's die is
+5410.98 x 1164.96 um from y = 40 um (420 rows).
 
 The counts below come from the flat synthesis at the slow corner with every
 register kept under its RTL name (commit 9657ffa). Flat synthesis does not

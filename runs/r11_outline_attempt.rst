@@ -1,10 +1,10 @@
-r11 outline for 48%, first attempt (not landed)
-===============================================
+r11 outline for 48%, base revision
+=================================
 
 The RTL is frozen, so we sized the outline once more for the 48% that the
 strip revision must reach, and took the base revision through the flow on
-it in a side build. Nothing of it is in the landed flow: the outline of
-r06 to r10 stands, and the strip revision's utilization (50.1%) stays open.
+it in a side build. While it ran, the outline of r06 to r10 stood, with the
+strip revision at 50.1%.
 
 Sizing
 ------
@@ -63,6 +63,6 @@ strip revision is estimated at 47.9%.
 Next
 ----
 
-The strip ECO has not been run on this base, so the side build is not
-landed: the landed, signed-off outline stays that of r06 to r10 until the
-strip revision passes on the resized base too.
+The strip ECO had not been run on this base, so the side build was kept
+apart until it was (run r12). Both landed together: the base outline and
+flow in commit 3cd7a86, the strip ECO in b922e8a.

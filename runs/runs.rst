@@ -107,12 +107,39 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers
      - 48.1% of the core
-   * - r11 outline for 48%, first attempt (side build, not landed)
-     - 86f5d52 with a resized outline
-     - GDS; sign-off placement, slack, clocks and electrical passed on the 5410.98 um die (setup +0.605, hold +0.050)
-     - +0.511 (flow, ss)
+   * - r11 outline for 48%, base revision (side build)
+     - 86f5d52 with a resized outline, landed as 3cd7a86
+     - base sign-off: SIGNOFF PASS, 29 checks
+     - +0.625 (sign-off, ss)
      - 0
-     - +0.054 (flow, ff)
+     - +0.040 (sign-off, ff)
      - 0
-     - not run
-     - strip estimate 48%
+     - 0 DRC markers
+     - 45.96% of the core, strip estimate 47.9%
+   * - r12 strip ECO on the resized base
+     - b922e8a, bc52be7
+     - GDS; sign-off slack, electrical, clocks, frozen, routing, antenna passed
+     - +0.574 (sign-off, ss; -0.946 in the flow before the reset tree fix)
+     - 0
+     - +0.044 (sign-off, ff)
+     - 0
+     - 0 router markers
+     - 47.7% of the core
+   * - r13 single make signoff from a clean checkout
+     - bc52be7
+     - both revisions SIGNOFF PASS (29 and 30 checks); own strip equivalence undecided on copied clock gates
+     - +0.625 base, +0.574 strip (sign-off, ss)
+     - 0
+     - +0.040 base, +0.044 strip (sign-off, ff)
+     - 0
+     - 0 DRC markers on both
+     - base 45.96%, strip 47.70%
+   * - r14 single make signoff from a clean checkout
+     - 57c208c
+     - both revisions SIGNOFF PASS (29 and 30 checks) and every own check passed; make signoff exit 0
+     - +0.625 base, +0.574 strip (sign-off, ss)
+     - 0
+     - +0.040 base, +0.044 strip (sign-off, ff)
+     - 0
+     - 0 DRC markers on both
+     - base 45.96%, strip 47.70%
