@@ -1,5 +1,5 @@
 r11 outline for 48%, base revision
-=================================
+==================================
 
 The RTL is frozen, so we sized the outline once more for the 48% that the
 strip revision must reach, and took the base revision through the flow on
