@@ -43,7 +43,8 @@ FORCE:
 # SRAM VIEWS
 # The Liberty copies lose the 0.04 ns slew limit of the address and mask
 # pins, which no cell meets, and the SDC sets the limit instead. The LEF copies
-# give every input pin a gate area, so that antenna repair protects it.
+# give every input pin a gate area of 0.06 um2, just under one minimum
+# transistor, so that antenna repair protects it (integration notes, Macros).
 views: $(SRAM_VIEWS)
 
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib

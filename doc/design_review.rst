@@ -37,7 +37,7 @@ First review
      - serious
      - The slave's interface flops take ``core_rst_n`` directly and hold a
        transfer with wait states until the rest of the core has left reset.
-     - Reset runs: a write and read-back in the first cycle after
+     - ``test=resets``: a write and read-back in the first cycle after
        ``core_rst_n`` rises, at the minimum reset length, alone and with
        ``link_rst_n``. Recovery and removal of ``core_rst_n`` timed at
        sign-off.
@@ -50,8 +50,10 @@ First review
        while the select is "none", and ``row_sel`` and ``chan_en`` change on the
        same edge.
      - Per-channel, per-slot on-time check with an image whose vertically
-       adjacent pixels differ in every plane, and a same-edge assertion at every
-       slot boundary, on every run.
+       adjacent pixels differ in every plane, on every run. The same runs
+       compare ``row_sel`` and every ``chan_en`` with the model in every cycle
+       and fail on a channel enabled while no row is selected, so an enable
+       that changes one cycle after the row select fails.
    * - DR-4
      - After reset with no frame received, the prefetch reads unwritten SRAM
        words and X or noise reaches ``chan_en``; pixels taken before the gains
@@ -77,8 +79,9 @@ First review
      - ``pix_ready`` loads ``(w - r) <= 14``, leaving room for the pixel in the
        input register and the one taken at the next edge.
      - ``test=stall`` holds the core side (a frame waiting for the swap) with
-       ``pix_valid`` high and checks that no accepted pixel is lost; an
-       assertion in the FIFO that it never writes when full.
+       ``pix_valid`` high and checks every displayed frame whole, so a lost or
+       overwritten pixel fails. The planned assertion inside the FIFO was not
+       written, because the bench does not reach inside the design.
    * - DR-7
      - ``link_rst_n`` falls just before a ``core_clk`` edge while the core reads
        the last pixels of a frame; running core flops sample a FIFO that changes
@@ -89,7 +92,7 @@ First review
        and ``pix_ready``; the next entry written carries a restart mark, and the
        core drops the frame in progress when it reads that mark, in order. No
        core flop sees an asynchronous change, and no pointer jumps.
-     - Link reset runs: ``link_rst_n`` asserted at many phases of a pixel
+     - ``test=resets``: ``link_rst_n`` asserted at many phases of a pixel
        transfer, display unchanged, the dropped frame never shown.
    * - DR-8
      - The gain SRAMs clock both ports, so the tree has 12 SRAM clock pins;
@@ -98,7 +101,8 @@ First review
      - minor
      - Stated in the plan and the floorplan: gaps on the west edges, rows above
        the frame-buffer row.
-     - Clock-tree report of the 12 SRAM clock pins; the floorplan check in CI.
+     - Clock-tree record of run r15, which gives the insertion delay at the 12
+       SRAM clock pins; the floorplan check in CI.
    * - DR-9
      - The east end of the frame-buffer row left a sliver under 14 um that gets
        no taps.
@@ -145,8 +149,12 @@ Second review
        sign-off limits state, so insertion delay common to the AHB flops and the
        rest of the core cancels. What remains is the AHB flops' offset from the
        mean, which the tree must keep within the port-register window.
-     - Post-tree timing of the ``ahb_`` outputs and the port-register spread
-       at sign-off (open until the clock tree is built).
+     - Sign-off timing of the ``ahb_`` outputs and the port-register spread.
+       In run r14 the worst ``ahb_`` output (``ahb_hrdata[11]``) had 1.959 ns
+       of setup slack at ss in the base revision and 1.816 ns in the strip
+       revision. The core-domain port registers spread 0.171 ns (base) and
+       0.251 ns (strip) around their mean at ss, against the 0.5 ns window.
+       Run r15 repeats both figures.
    * - DR-13
      - A core reset alone clears ``pix_ready`` asynchronously, so its fall can
        land in the setup window of a running receiver.
@@ -154,8 +162,9 @@ Second review
      - Core reset reaches the link domain only through a two-flop synchronizer
        and acts there as a synchronous reset, so ``pix_ready`` falls on a
        ``link_clk`` edge; the link side of the FIFO is cleared on that edge.
-     - Reset runs: an assertion that ``pix_ready`` changes only just after a
-       rising ``link_clk`` edge.
+     - An assertion on every run that ``pix_ready`` changes only just after a
+       rising ``link_clk`` edge, exercised by the core resets of
+       ``test=resets``.
    * - DR-14
      - A register read straight after a zero-wait write to the same address
        returns the old value, because the register changes at the edge at which
