@@ -82,6 +82,18 @@ gap in the middle of the frame-buffer row (x 3130.76 to 3231.04) carries the
 row pins and the row port flops. Soft blockages keep logic out of the
 channels between SRAMs and of the west channel beside the gain row.
 
+The SRAM LEF views carry no antenna figures, so the router and the
+antenna check would take a wire into an SRAM input as harmless. The flow
+reads copies of the views in which every input pin has a gate area of
+0.06 um2. That is just below one transistor of the kit's minimum size
+(0.42 x 0.15 um, 0.063 um2), the least gate that any input can present. The
+macros' own input stage is larger. In the kit's SRAM netlist each address
+and data input drives the D input of an input flop
+(``sky130_fd_bd_sram__openram_dff``), whose first gates are 1 um and 3 um
+wide at 0.15 um length, or 0.60 um2. The smallest input of a sky130hd cell
+has 0.126 um2. The antenna ratio that the flow computes at an SRAM pin is
+therefore about ten times the true one, so it errs on the strict side.
+
 Pins
 ----
 
@@ -106,18 +118,6 @@ middle gap of the frame-buffer row. Every other range keeps 20 um from what
 bounds it: the northern 85% line, the gain row's top, the frame-buffer row's
 bottom (east) and the core top (west). Pins lie on the nearest met2 or met3
 track.
-
-The SRAM LEF views carry no antenna figures, so the router and the
-antenna check would take a wire into an SRAM input as harmless. The flow
-reads copies of the views in which every input pin has a gate area of
-0.06 um2. That is just below one transistor of the kit's minimum size
-(0.42 x 0.15 um, 0.063 um2), the least gate that any input can present. The
-macros' own input stage is larger. In the kit's SRAM netlist each address
-and data input drives the D input of an input flop
-(``sky130_fd_bd_sram__openram_dff``), whose first gates are 1 um and 3 um
-wide at 0.15 um length, or 0.60 um2. The smallest input of a sky130hd cell
-has 0.126 um2. The antenna ratio that the flow computes at an SRAM pin is
-therefore about ten times the true one, so it errs on the strict side.
 
 West and east pins lie above y = 214.74 um, which is the northern 85% of the
 strip revision's edge (40 + 0.15 x 1164.96 um), and so of the base edge too.
