@@ -249,3 +249,4 @@ clean:
 include checks.mk
 include eco/strip/strip.mk
 include flow/views.mk
+include reports.mk
