@@ -30,6 +30,13 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
 
+# A SPEF of another layout loads with warnings alone, and leaves some nets
+# partly annotated.
+sta::with_output_to_variable annotation report_parasitic_annotation
+if {![regexp {Found (\d+) partially unannotated} $annotation -> partial] || $partial > 0} {
+    error "parasitics: $spef does not fit the layout\n$annotation"
+}
+
 set out [open $output w]
 puts $out "TREE corner $corner"
 set core [$block getCoreArea]

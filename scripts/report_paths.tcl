@@ -34,6 +34,13 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $spef
 
+# A SPEF of another layout loads with warnings alone, and leaves some nets
+# partly annotated.
+sta::with_output_to_variable annotation report_parasitic_annotation
+if {![regexp {Found (\d+) partially unannotated} $annotation -> partial] || $partial > 0} {
+    error "parasitics: $spef does not fit the layout\n$annotation"
+}
+
 # SECTIONS
 # Each section holds the full reports of its paths. The summary picks the
 # worst of them, so a section may carry more paths than its table shows.
