@@ -12,8 +12,9 @@ revisions. The figures come from r14's final layouts, timed by OpenROAD
 with the sign-off command's own extraction of each corner and the
 functional constraints. ``make report-clock-tree`` made them with
 ``scripts/report_clock_tree.tcl`` (one session for each revision and
-corner) and ``scripts/report_clock_tree.py`` (the tables). The full tables
-are in ``build/flow/reports/tree_base.txt`` and ``tree_strip.txt``.
+corner) and ``scripts/report_clock_tree.py`` (the tables). The target
+writes the full tables to ``build/flow/reports`` (``tree_base.txt`` and
+``tree_strip.txt``).
 
 A latency is the arrival of the rising edge at a clock pin, midway between
 its early and late arrival, counted from the ideal edge at the port. It
@@ -21,9 +22,9 @@ includes the driving cell that the constraints put on the clock ports
 (0.25, 0.15 and 0.10 ns on ``core_clk`` at ss, tt and ff). Every register
 latency agrees with the one that the sign-off session lists for the same
 register, to 0.1 ps, at all three corners and in both revisions. The own
-skew check (r14 record) extracts with the kit's rules on its own, and its
-skew at ss came out 0.010 ns lower in the base revision (0.537 against
-0.547 ns here).
+skew check extracts with the kit's rules on its own, and its skew at ss
+came out 0.010 ns lower in the base revision (0.537 against 0.547 ns here,
+r13 and r14 make signoff from a clean checkout).
 
 Insertion delay
 ---------------
@@ -49,7 +50,7 @@ registers at ss.
 The core-domain skew is 0.547, 0.287 and 0.183 ns in the base revision and
 0.552, 0.357 and 0.240 ns in the strip revision, under the 0.6 ns limit.
 The latest core_clk registers are channel plane registers behind the
-output-stage clock gates, as in r04, and so are the earliest. The strip
+output-stage clock gates, as in r04 clock tree, and so are the earliest. The strip
 revision's tree, rebuilt by the ECO, sits about 0.25 ns later at ss.
 
 Tree

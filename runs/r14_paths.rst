@@ -9,8 +9,9 @@ layouts, timed by OpenROAD with the sign-off command's own extraction of
 each corner and the project's constraints, with propagated clocks and
 recovery checks. ``make report-paths`` made them with
 ``scripts/report_paths.tcl`` (one session for each revision, mode and
-corner) and ``scripts/report_paths.py`` (the tables). The full tables are in
-``build/flow/reports/paths_base.txt`` and ``paths_strip.txt``.
+corner) and ``scripts/report_paths.py`` (the tables). The target writes the
+full tables to ``build/flow/reports`` (``paths_base.txt`` and
+``paths_strip.txt``).
 
 Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Each path's delay is
 split into:
