@@ -143,3 +143,12 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers on both
      - base 45.96%, strip 47.70%
+   * - r14r release bars on r14's build, outline ceiling in the limits
+     - cb66be0
+     - both revisions SIGNOFF PASS under ``--release`` (30 and 31 checks), die area within its ceiling
+     - +0.625 base, +0.574 strip (sign-off, ss)
+     - 0
+     - +0.040 base, +0.044 strip (sign-off, ff)
+     - 0
+     - 0 DRC markers on both
+     - die 6,520,014 um2 base, 6,303,575 um2 strip
