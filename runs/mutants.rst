@@ -1,0 +1,145 @@
+Surviving mutants
+=================
+
+The sign-off's mutants check draws 30 mutants from the whole RTL and 20 more
+from its control logic, and counts one as caught when a bench run fails or
+hangs. In the whole run r14 (commit 57c208c) six survived, the same six in the
+base and the strip configuration, since both read the same RTL and bench. The
+RTL is frozen, so every answer below is either a bench check or the reason why
+no port can tell the mutant from the design.
+
+We ran ``--only bench,mutants`` before and after the bench change. Both runs
+drew the same mutants as r14, with the same numbers and the same text in the
+change column of ``mutants.csv``.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 24 27 28
+
+   * - mutant
+     - place
+     - change
+     - why the bench missed it
+     - now
+   * - 2
+     - ``quagga_frame_buffer.sv:56``
+     - The chip select of ``u_fb_bank0_red`` is stuck low, so the macro reads
+       at ``pf_addr`` in every cycle without a write.
+     - No port can differ. An idle read only loads ``capture_data[0][0]``.
+       ``rd_data`` samples that register on the edge after the capture of a
+       real read, before the next idle read replaces it, and the output stage
+       takes ``rd_data`` into a shadow plane only when ``rd_valid`` and the tag
+       select it. A write keeps ``web`` low, so an idle read never meets one.
+     - Survivor. Cannot be observed.
+   * - 25
+     - ``quagga_corner_turn.sv:120``
+     - ``next_full`` stuck at 1. The slice being filled never spills into the
+       next, so ``px_space`` falls once the filled positions and the pops of
+       the last eight cycles reach 32, and the next slice opens only when the
+       last pixel has arrived.
+     - With a steady source the core still takes pixels faster than the link
+       delivers them. The FIFO, as the link side sees it, held 12 entries at
+       most and ``pix_ready`` never fell. Frames were complete 4 to 8 cycles
+       later, which the swap check allows because the completion latency is
+       not specified.
+     - Caught by ``test=stall,seed=6``. The new ``input_throughput`` check
+       fails when ``pix_ready`` is low while no frame waits for the swap,
+       INPUT_EN is set and no reset is asserted. The stall run now ends with a
+       frame that pauses for 0 to 15 link cycles before the last pixel of
+       every half line. In the mutant the paused pixel is held back until the
+       pops of the last eight cycles have arrived, the FIFO reaches 15
+       entries and ``pix_ready`` falls.
+   * - 28
+     - ``quagga_corner_turn.sv:120``
+     - Bit 1 of ``full & rotate(fill_select)`` is inverted. ``next_full`` is
+       then 1 except while slice 0 fills with slice 1 full, which never
+       happens with three slices, because a slice drains in 16 cycles and the
+       next one takes at least 32 to fill.
+     - As mutant 25, which it equals in every state the design reaches.
+     - Caught by ``test=stall,seed=6``, as mutant 25.
+   * - 94
+     - ``quagga_ahb.sv:279``
+     - ``table_lookup`` loses its reset. While the core is in reset it still
+       loads ``table_request``, which the reset holds at 0.
+     - ``table_lookup`` drives only ``table_captured``, which the same reset
+       holds at 0. A difference would need a core reset without a single
+       ``core_clk`` edge, so that a table read in flight could return after
+       release. The minimum core reset of 10 link cycles (16 core cycles),
+       with both clocks running, gives at least 15 edges, so
+       ``table_lookup`` is 0 at release as in the design.
+     - Survivor. Cannot be observed under the reset rules.
+   * - 97
+     - ``quagga_sram_1024x8.sv:53``
+     - ``dout1`` of ``u_gain_red`` loads the macro output in every cycle
+       instead of only after a read.
+     - ``dout1`` feeds only ``gain[0]``, and from there the multiplier and
+       ``px_value``, a fixed chain of stages beside the valid pipeline. A
+       pixel accepted in cycle t is read at edge t+2 and captured at t+3,
+       where ``read1`` is high in the design too, and the corner-turn loads its
+       value only with ``px_valid`` at t+7. Every loaded value comes from a
+       capture that the design also makes.
+     - Survivor. Cannot be observed.
+   * - 104
+     - ``quagga_input.sv:282``
+     - ``pixel_read`` loads the FIFO head in every cycle instead of only with
+       ``accept``. ``gain1_addr`` keeps its own condition.
+     - ``pixel_read`` to ``px_value`` is a free-running chain of seven
+       stages, as long as ``accept`` to ``px_valid``. The corner-turn loads
+       ``px_value`` only with ``px_valid``, so it sees ``pixel_read`` only in
+       the cycle after an accept, when both designs hold the same head.
+     - Survivor. Cannot be observed.
+
+The check's own proofs, which start from zeros with the SRAM macros cut out,
+showed none of the six equivalent within their limits. We also simulated
+mutants 2, 94, 97 and 104 with a checksum of every output in every core and
+link cycle. In all seven runs each gave the same checksum as the design
+without a mutant.
+
+The new check follows from the throughput and FIFO rules of the specification
+(Quagga-LSC specification, sections Throughput and Clock-crossing FIFO and
+pix_ready). The core takes a pixel every core cycle, faster than the link, and
+the only specified reasons for the FIFO to fill are a frame waiting for the
+swap, INPUT_EN and the resets. Before it, the only throughput check was the
+``frame_input_cycles`` figure of the first frame in the workload run, sent
+without pauses. The stall run of mutants 25 and 28 prints::
+
+    BENCH FAIL input_throughput at core cycle 76255: pix_ready low while no frame waits for the swap
+    BENCH FAIL input_throughput at core cycle 76370: pix_ready low while no frame waits for the swap
+
+Counts
+------
+
+======= ============================================== ========== ==========
+commit  run (``--out``)                                 all        control
+======= ============================================== ========== ==========
+cb66be0 ``/var/cache/quagga-lsc/mutants-out/before``    27 of 30   17 of 20
+ef41cb4 ``/var/cache/quagga-lsc/mutants-out/after``     29 of 30   17 of 20
+======= ============================================== ========== ==========
+
+The bars are 26 of 30 and 14 of 20. On ef41cb4 the run with ``--only
+design,bench,coverage`` (``mutants-out/after-coverage``) passed. Every run
+ends with BENCH PASS, and the runs cover 100% of the lines (524 of 524) and
+99.4% of the branches (169 of 170, all but the scan bypass of the reset
+synchronizer). The seven runs took 33.4 s together against 31.0 s before.
+
+Open items
+----------
+
+* Mutants 2, 94, 97 and 104 stay survivors. No check can catch them, since no
+  port differs under the rules of the specification.
+* The strip configuration was not run again. It reads the same RTL and bench
+  and drew the same mutants in r14.
+* Gate-level simulation of the new bench was run outside sign-off, on r14's
+  netlists. Every run passed on the synthesis netlist from four starts. On
+  the final netlist the stall run passed from four starts and the others but
+  startup from one.
+* With ``+test=resets +seed=15`` the resets run fails on DROP_COUNT (13
+  against 12), on the bench before this change as well. A ``pix_sof`` taken
+  one link edge after ``link_rst_n`` fell entered the FIFO, as the
+  specification allows for pixels taken before the synchronizer has seen the
+  reset, and its frame was dropped by the restart mark and counted. The
+  bench's framing model ignores every pixel taken while ``link_rst_n`` is
+  low. The sign-off runs use seed 4 and pass.
