@@ -302,18 +302,20 @@ Size
 The plan put the block at about 34,000 standard cells, with ``CT_SLICES``
 chosen within its range at the first synthesis to come nearest that figure.
 One slice fails the input throughput, and each further slice adds about 2,300
-cells. With two slices the flat synthesis gave 21,865 cells and with three
-24,463, so ``CT_SLICES`` is 3 and the planned size is corrected to 24,500
-cells at synthesis. No logic is added to reach the earlier figure.
+cells. With two slices the flat synthesis gave 21,865 cells (run r01) and
+with three 24,463 (run r02), so ``CT_SLICES`` is 3 and the planned size is
+corrected to 24,500 cells at synthesis. No logic is added to reach the
+earlier figure.
 
-The RTL was frozen at commit 9657ffa, with these counts. At the first
-whole sign-off the placed standard cells took 0.524 mm2 and the macros
-2.317 mm2. Sized from those areas for 48% in the strip revision, the base
+The RTL was frozen at commit 9657ffa, with these counts. On the base
+revision of run r11, with copies of clock gates near their flops, the
+placed standard cells took 0.548 mm2 and the macros 2.317 mm2
+(Quagga-LSC integration notes, Outline). Sized from those areas for 48% in the strip revision, the base
 die is 5410.98 x 1204.96 um (435 rows) and the strip revision's die is
 5410.98 x 1164.96 um from y = 40 um (420 rows).
 
 The counts below come from the flat synthesis at the slow corner with every
-register kept under its RTL name (commit 9657ffa). Flat synthesis does not
+register kept under its RTL name (commit 9657ffa, run r02). Flat synthesis does not
 keep a unit's gates apart, so the cell column gives each unit's own trial
 synthesis, as an estimate.
 
