@@ -136,10 +136,23 @@ Open items
   netlists. Every run passed on the synthesis netlist from four starts. On
   the final netlist the stall run passed from four starts and the others but
   startup from one.
-* With ``+test=resets +seed=15`` the resets run fails on DROP_COUNT (13
-  against 12), on the bench before this change as well. A ``pix_sof`` taken
-  one link edge after ``link_rst_n`` fell entered the FIFO, as the
-  specification allows for pixels taken before the synchronizer has seen the
-  reset, and its frame was dropped by the restart mark and counted. The
-  bench's framing model ignores every pixel taken while ``link_rst_n`` is
-  low. The sign-off runs use seed 4 and pass.
+* With ``+test=resets +seed=15`` the resets run failed on DROP_COUNT (13
+  against 12), also on the bench before the ``input_throughput`` check. A
+  ``pix_sof`` taken one link edge after ``link_rst_n`` fell entered the FIFO
+  and its frame was dropped by the restart mark and counted, but the bench's
+  framing model ignored every pixel taken while ``link_rst_n`` was low. The
+  design follows the specification (Quagga-LSC specification, sections Resets
+  and Clock-crossing FIFO and pix_ready). The reset passes its two-flop
+  synchronizer at the second link edge with ``link_rst_n`` low, so a pixel
+  taken at the first edge enters the FIFO, and one taken at the second or
+  third is discarded although ``pix_ready`` is still high. The model now
+  frames the pixel of the first edge like any other and drops the frame in
+  progress at the second edge. The reset checks on ``pix_ready`` are
+  unchanged.
+* We ran the resets test with seeds 1 to 30 outside sign-off. Before the
+  change seeds 15 and 24 failed, seed 24 on ``input_throughput`` because the
+  last pixel of a frame was taken at the first edge of a link reset and the
+  model did not see that frame wait for the swap. After it all 30 passed. The
+  seven sign-off runs end with BENCH PASS and took 28.6 s together against
+  31.2 s before (``/var/cache/quagga-lsc/seed15-out/after`` and
+  ``seed15-out/before``).
