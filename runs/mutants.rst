@@ -116,10 +116,11 @@ Counts
 commit  run (``--out``)                                 all        control
 ======= ============================================== ========== ==========
 cb66be0 ``/var/cache/quagga-lsc/mutants-out/before``    27 of 30   17 of 20
-ef41cb4 ``/var/cache/quagga-lsc/mutants-out/after``     29 of 30   17 of 20
+3f97e1b ``/var/cache/quagga-lsc/mutants-out/after``     29 of 30   17 of 20
+6b1c102 release run r15, base and strip                29 of 30   17 of 20
 ======= ============================================== ========== ==========
 
-The bars are 26 of 30 and 14 of 20. On ef41cb4 the run with ``--only
+The bars are 26 of 30 and 14 of 20. On 3f97e1b the run with ``--only
 design,bench,coverage`` (``mutants-out/after-coverage``) passed. Every run
 ends with BENCH PASS, and the runs cover 100% of the lines (524 of 524) and
 99.4% of the branches (169 of 170, all but the scan bypass of the reset

@@ -1,4 +1,4 @@
-r14 clock tree
+r15 clock tree
 ==============
 
 Quagga-LSC has two clock trees. ``core_clk`` enters at the east edge and
@@ -7,14 +7,16 @@ all nine macros and ``clk1`` of the three gain SRAMs), most of them through
 the clock gates of the shadow planes, the active registers, the corner-turn
 slices and the table entries. ``link_clk`` enters at the west edge and
 reaches the 900 registers of the pixel port, the FIFO's write side and
-its synchronizers. This record gives both trees as signed off in run r14, in both
-revisions. The figures come from r14's final layouts, timed by OpenROAD
-with the sign-off command's own extraction of each corner and the
-functional constraints. ``make report-clock-tree`` made them with
-``scripts/report_clock_tree.tcl`` (one session for each revision and
-corner) and ``scripts/report_clock_tree.py`` (the tables). The target
-writes the full tables to ``build/flow/reports`` (``tree_base.txt`` and
-``tree_strip.txt``).
+its synchronizers. This record gives both trees as signed off in the
+release run r15 (commit 6b1c102), in both revisions. The figures come from
+r15's final layouts, timed by OpenROAD with the sign-off command's own
+extraction of each corner and the functional constraints.
+``make report-clock-tree`` made them with ``scripts/report_clock_tree.tcl``
+(one session for each revision and corner) and
+``scripts/report_clock_tree.py`` (the tables). The full tables are
+committed beside this record as ``r15_tree_base.txt`` and
+``r15_tree_strip.txt``. r15 rebuilt the same layouts as r14, and the
+tables came out identical to those made from r14's files.
 
 A latency is the arrival of the rising edge at a clock pin, midway between
 its early and late arrival, counted from the ideal edge at the port. It
@@ -24,7 +26,43 @@ latency agrees with the one that the sign-off session lists for the same
 register, to 0.1 ps, at all three corners and in both revisions. The own
 skew check extracts with the kit's rules on its own, and its skew at ss
 came out 0.010 ns lower in the base revision (0.537 against 0.547 ns here,
-r13 and r14 make signoff from a clean checkout).
+in the same run).
+
+The tree as built
+-----------------
+
+The base flow builds ``core_clk`` after placement (``flow/clock_tree.tcl``
+with the layout hooks). The steps, and the reason for each:
+
+- The twelve SRAM clock pins are taken onto the tree with the registers, and
+  the step stops if any of them is left on the port's net, so that the
+  SRAMs are balanced with the flops that read and write them.
+- The root is a ``clkbuf_16``, and the tree uses ``clkbuf_4``, ``clkbuf_8``
+  and ``clkbuf_16`` on met3 and met4 with double spacing on every level
+  above the registers. With the rule on the upper levels alone, the long
+  branches along the south band picked up a third more coupling at sign-off
+  than in the flow's extraction.
+- The builder is held to a skew aim of 0.3 ns and a slew aim of 0.18 ns at
+  ss, and copies clock gates next to their flops. Each of the 66
+  shadow-plane gates drives 32 flops spread over half the south band, and
+  without copies those flops alone spread over 0.72 ns.
+- The tree is evened out once after it is built and once more on the routed
+  wires, with the max RC rules, because the gated branches along the south
+  edge come out late.
+
+In r15 the base root buffer stands at x 4662.56, y 405.28 um, about
+0.75 mm west of the east pins, and the ``link_clk`` root at x 488.98,
+y 900.32 um beside the pixel port.
+
+The strip ECO removes the base tree after moving the south band north and
+builds it again with the same settings (``eco/strip/clock.tcl``). Its root
+stands at x 4810.68, y 323.68 um. After routing, the skew stage reads the
+latencies with OpenROAD, since the router's own extraction read single
+branches up to 0.14 ns off sign-off's. In r15 it read 0.628 ns of skew and
+gave 119 flops on 18 leaf nets, those more than 0.55 ns ahead of the
+latest, a clock buffer each sized like their leaf driver. That is why the
+strip tree has more ``clkbuf_4`` and is about 0.25 ns later than the base
+tree.
 
 Insertion delay
 ---------------

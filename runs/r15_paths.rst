@@ -1,17 +1,19 @@
-r14 worst paths
+r15 worst paths
 ===============
 
 Quagga-LSC runs its core at 80 MHz and its pixel link at 50 MHz, with a
 half-cycle read from the frame-buffer SRAMs and a channel bus that runs the
 length of the south edge. This record gives the worst paths of both
-revisions as signed off in run r14. The figures come from r14's final
-layouts, timed by OpenROAD with the sign-off command's own extraction of
-each corner and the project's constraints, with propagated clocks and
-recovery checks. ``make report-paths`` made them with
-``scripts/report_paths.tcl`` (one session for each revision, mode and
-corner) and ``scripts/report_paths.py`` (the tables). The target writes the
-full tables to ``build/flow/reports`` (``paths_base.txt`` and
-``paths_strip.txt``).
+revisions as signed off in the release run r15 (commit 6b1c102). The
+figures come from r15's final layouts, timed by OpenROAD with the sign-off
+command's own extraction of each corner and the project's constraints,
+with propagated clocks and recovery checks. ``make report-paths`` made them
+with ``scripts/report_paths.tcl`` (one session for each revision, mode and
+corner) and ``scripts/report_paths.py`` (the tables). The full tables, with
+the five worst paths of every group and their split, are committed beside
+this record as ``r15_paths_base.txt`` and ``r15_paths_strip.txt``. r15
+rebuilt the same layouts as r14 from the same flow, and the tables came out
+identical to those that the same scripts made from r14's files.
 
 Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Each path's delay is
 split into:
@@ -153,7 +155,7 @@ Not measured
 - Paths at the typical corner, and setup at ff or hold at ss.
 - The recovery paths from the reset synchronizer to the core's flops. They
   are in the sign-off reports' asynchronous group only when they are among
-  its five worst, which they were not in r14.
+  its five worst, which they were not in r15.
 - ``link_rst_n``, which has a max_delay bound from an unclocked port and so
   belongs to neither the crossings nor a port group.
 - Every SRAM figure rests on the typical-only views.
