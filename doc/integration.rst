@@ -4,8 +4,8 @@ Quagga-LSC integration notes
 Quagga-LSC is delivered as a flat hard block in sky130hd, with signal and
 clock routing on met1 to met4 and its supply pins on met5. These notes give
 the outline, the pin placement, the clocks, the power grid and the views that
-chip integration receives. Figures come from run r14, the single
-``make signoff`` from a clean checkout, unless another run is named.
+chip integration receives. Figures come from run r15, the release run of
+release 1.0 (commit 6b1c102), unless another run is named.
 
 Outline
 -------
@@ -102,6 +102,16 @@ chip integration. It gives each port's edge, layer and position, and the
 floorplan script places pins from it. ``flow/pin_order.py`` writes it from
 the floorplan settings, and the floorplan check fails when the two differ.
 
+The file is plain text, one port a line, in four columns separated by
+blanks: the edge (``south``, ``north``, ``west`` or ``east``), the layer
+(``met2`` or ``met3``), the position of the pin's centre along its edge in
+um, and the port name with its bit in brackets. The position is x on the
+south and north edges and y on the west and east edges, in the base
+revision's frame. Lines that begin with ``#`` are comments. Ports are
+listed west to east on the south and north edges and north to south on
+the others. Both revisions use the same file, because the strip revision
+keeps every position: its south pins sit on its own die edge at the same x.
+
 ================================= ======= ================================ ============
 pins                              edge    range (um)                       pitch (um)
 ================================= ======= ================================ ============
@@ -132,6 +142,44 @@ budgets count from the mean clock arrival at the block's registers, so
 integration balances the chip's clock to that mean. The block's own skew
 target is 0.6 ns in the core domain at every corner.
 
+The insertion delay below counts from the clock port, with the driving
+cell of the constraints taken off (a ``clkbuf_8`` on each clock port, about
+0.25, 0.15 and 0.10 ns at ss, tt and ff on ``core_clk``). It is the arrival of the
+rising edge at the registers' clock pins, midway between early and late,
+on the layouts of run r15 with the sign-off command's extraction.
+
+============ ======== ========================= =========================
+clock        corner   base min / mean / max     strip min / mean / max
+============ ======== ========================= =========================
+``core_clk`` ss       4.567 / 4.835 / 5.114     4.894 / 5.106 / 5.445
+``core_clk`` tt       2.551 / 2.691 / 2.839     2.685 / 2.826 / 3.042
+``core_clk`` ff       1.678 / 1.772 / 1.861     1.753 / 1.848 / 1.993
+``link_clk`` ss       1.256 / 1.272 / 1.292     1.437 / 1.458 / 1.471
+``link_clk`` tt       0.701 / 0.712 / 0.728     0.805 / 0.818 / 0.829
+``link_clk`` ff       0.472 / 0.480 / 0.490     0.537 / 0.548 / 0.558
+============ ======== ========================= =========================
+
+The 12 SRAM clock pins (``clk0`` of all nine macros, ``clk1`` of the gain
+SRAMs) lie inside the registers' spread at every corner. Their figures rest
+on the SRAMs' typical-only views and are estimates. The hand-off timing
+models carry the ``core_clk`` latency as early and late clock tree path
+tables, and the measured mean lies inside their window at every corner in
+both revisions.
+
+The ``core_clk`` tree is rooted at a ``clkbuf_16`` about 0.75 mm west of
+the east pin (0.6 mm in the strip revision) and built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` on met3 and met4,
+with double spacing on every level above the registers. The tree builder
+is held to a skew aim of 0.3 ns and copies clock gates next to their flops,
+because each shadow-plane gate drives 32 flops spread along half the south
+edge and such a branch is otherwise balanced only coarsely. The tree is
+evened out once after it is built and once more on the routed wires, since
+the long branches along the south band come out late. The strip revision
+builds the tree again on its moved cells, and gives the flops that arrive
+more than 0.55 ns ahead of the latest a clock buffer of their own (119
+flops on 18 leaf nets in run r15). ``link_clk`` has a
+small tree of its own at the west edge. The clock tree record of run r15
+gives depth, cells and skew by region.
+
 ``core_rst_n`` is the AHB fabric's HRESETn and must be released just after a
 rising ``core_clk`` edge; its recovery and removal are timed against the AHB
 input budget of 6.8 ns. ``link_rst_n`` is asynchronous. Both clocks must run
@@ -147,11 +195,44 @@ and are fed by the chip at both ends. The SRAMs' vccd1 and vssd1 join the
 same nets. The static drop limit is 3% of the supply per rail, with 4 mW per
 SRAM. Drop figures rest on typical-only SRAM models and are estimates.
 
+The drop analysis assumes that the chip feeds every met5 strap at both of
+its ends, at x = 1.60 um on the west edge and x = 5409.38 um on the east
+edge, half a strap width in from the die edge. The strap centres lie at
+y = 17.68 + 40.8 n um for VGND and y = 24.08 + 40.8 n um for VPWR, with n
+from 0 to 28 in the base revision (29 straps of each net). The strip
+revision loses the lowest strap of each net with its strip and keeps 28 of
+each at the same y, from n = 1. ``signoff/power_sources.py`` writes these
+points into the sign-off configurations from the grid settings. A chip that
+feeds fewer straps, or only one end, must repeat the drop analysis.
+
+Strip revision
+--------------
+
+The strip revision is an ECO on the base database, and the netlist is
+frozen apart from buffering, sizing and hold repair. Chip integration sees
+these differences:
+
+- The die and the core start 40 um higher (y = 40 um), and 15 rows fewer
+  fit. Every other coordinate is the base revision's.
+- The south pins move north by 40 um with their x kept. North, west and
+  east pins keep their exact coordinates.
+- The SRAMs keep their places and orientation. The output stage and the
+  other cells of the south band move north with the core edge.
+- The clock tree is built again on the moved cells, and its insertion
+  delay differs from the base tree's (Clocks and resets).
+- The ECO adds buffers, hold cells, clock buffers on the earliest flops,
+  and antenna diodes, so the strip netlist has more cells than the base
+  netlist. Both are proved equivalent to the frozen netlist.
+- The met5 grid loses its lowest strap of each net (Power).
+
 Views
 -----
 
 ``make handoff`` writes, for each revision, the views below into
-``build/flow/handoff/base`` and ``build/flow/handoff/strip``.
+``build/flow/handoff/base`` and ``build/flow/handoff/strip``. Release 1.0
+hands over both sets as ``make handoff`` wrote them from the build of run
+r15 (commit 6b1c102), where the views check passed on both revisions. Each
+revision has every view in the table, twelve files, under the same names.
 
 ======================================= =====================================================
 view                                    contents
@@ -174,6 +255,23 @@ the SRAMs' typical-only views, so their SRAM paths are estimates. They leave
 out exceptions that name ``-to`` or ``-through`` points, which adds
 pessimistic checks of ``core_rst_n`` against ``link_clk``: these may be
 ignored, since that reset enters the link domain through a synchronizer.
+
+The constraints' exceptions and what the timing models keep of them:
+
+====================================== ================================= ==========================
+exception                              paths                             in the models
+====================================== ================================= ==========================
+max delay of one link period, no hold  from ``link_rst_n``               kept (``-from`` a port)
+max delay and no hold to the first     Gray pointers, ``input_enable``,  left out, inside the
+synchronizer stage                     ``core_rst_n`` into the link      block except for
+                                       domain                            ``core_rst_n``
+max delay and no hold from the FIFO    FIFO words read by the core       left out, inside the
+words to ``core_clk``                                                    block
+====================================== ================================= ==========================
+
+Only the ``core_rst_n`` bound reaches a port, which is why the models carry
+the pessimistic check named above. The bounds inside the block were met at
+sign-off.
 The strip revision's abstract has ``ORIGIN 0 -40`` and ``FOREIGN quagga_lsc
 0 40``, so that its footprint starts at its own die edge while the GDS
 keeps the base coordinates.
