@@ -152,3 +152,12 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers on both
      - die 6,520,014 um2 base, 6,303,575 um2 strip
+   * - r15 release run of release 1.0: make signoff, release bars, views, reports
+     - 6b1c102
+     - both revisions SIGNOFF PASS (29 and 30 checks), SIGNOFF PASS under ``--release`` too (30 and 31 checks); every own check passed; make signoff exit 0
+     - +0.625 base, +0.574 strip (sign-off, ss)
+     - 0
+     - +0.040 base, +0.044 strip (sign-off, ff)
+     - 0
+     - 0 DRC markers on both
+     - base 45.96%, strip 47.70%
