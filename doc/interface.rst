@@ -69,6 +69,8 @@ data phase                                wait states
 ========================================= ===========================================
 any write                                 0
 read of a register                        1
+read of a channel mask register           4
+(release 1.1)
 read of a table or gain entry             6
 read whose address phase is the data      one more than above
 phase of a write
@@ -95,6 +97,9 @@ address                 name         type contents
                                           wrapping
 0x000C                  DROP_COUNT   ro   bits 15:0 frames dropped since core reset,
                                           wrapping
+0x0010 - 0x003C         CHAN_MASK0   rw   register i at 0x0010 + 4i, bits 15:0,
+                        to                bit j masks ``chan_en[16i + j]``, reset 0
+                        CHAN_MASK11       (release 1.1 only)
 0x0800 - 0x087C         LUT_RED      rw   entry i at 0x0800 + 4i, bits 15:0, reset i
 0x0880 - 0x08FC         LUT_GREEN    rw   as LUT_RED
 0x0900 - 0x097C         LUT_BLUE     rw   as LUT_RED
@@ -111,6 +116,13 @@ Every other address is unmapped.
 * FRONT_VALID is set by the first swap after core reset. FRAME_WAITING is high
   while a complete frame waits in the back bank. FRONT_BANK is the bank that is
   shown. SUBFRAME is the subframe counter s.
+* CHAN_MASK\ i bit j set holds ``chan_en[16i + j]`` low for whole row slots.
+  A write takes effect from the next slot if its data phase ends on the edge
+  that begins cycle 1148 of a slot or earlier, and from the slot after that if
+  it ends on cycle 1149, 1150 or 1151 (Quagga-LSC specification, Channel
+  mask). Every register takes a write on the same edge. A read returns the
+  writable register, not the copy that is shown. In release 1.0 the addresses
+  are unmapped.
 * FRAME_COUNT counts swaps. DROP_COUNT counts frames that were started with
   ``pix_sof`` and dropped (a misplaced ``pix_sol``, a ``pix_sof`` before the
   frame was received, or a link reset).
@@ -130,6 +142,16 @@ same entry
 AHB read directly after a write to the same address    the new value, with one more wait state
 Gain write followed at once by a gain read             the read sees the write (in order)
 Frame completed after cycle 1148 of row 14's slot      shown one subframe later
+CHAN_MASK write whose data phase ends on the edge that the channels are masked or released from the
+begins cycle 1148 of a slot                            next slot
+CHAN_MASK write whose data phase ends on the edge that the channels are masked or released from the
+begins cycle 1149, 1150 or 1151 of a slot              slot after the next
+CHAN_MASK writes to several registers whose data       each takes effect from the slot that its own
+phases end in consecutive cycles around cycle 1148     edge gives, whatever the register
+CHAN_MASK write followed by a core reset, at any        every CHAN_MASK register reads 0 after the
+distance                                               reset and every channel is unmasked
+CHAN_MASK write sampled in the first cycles after      held with wait states and performed once the
+core reset, while the core is still in reset           core has left reset
 Frame completed before cycle 1148 of row 14's slot     shown from the next subframe
 ====================================================== ===========================================
 

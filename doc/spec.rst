@@ -89,6 +89,42 @@ reset, and ``chan_en`` stays low until the first swap. The first cycle of row
 0's slot comes six ``core_clk`` cycles after the release of ``core_rst_n``: two
 for the reset synchronizer and four for the output pipeline.
 
+Channel mask
+~~~~~~~~~~~~
+
+Release 1.1 adds a mask for each channel, so that firmware can switch off a
+channel whose LEDs are open or shorted without rewriting frames. Twelve
+registers, ``CHAN_MASK0`` to ``CHAN_MASK11``, each cover one group of 16
+channels: bit j of ``CHAN_MASK``\ i covers ``chan_en[16i + j]``. Release 1.0
+has no mask, and with every bit clear release 1.1 behaves exactly as release
+1.0.
+
+Each channel has two mask bits, the writable one that the AHB slave reads and
+writes, and an active copy. The active copy is loaded in the last blanking
+cycle of every slot (cycle 1151), on the same edge as the active plane
+registers, from the writable bit. The port flop takes the OR of the selected
+active planes and the inverse of the active mask bit, so:
+
+* a channel whose active mask bit is set has ``chan_en`` low for the whole
+  slot;
+* an unmasked channel shows exactly what release 1.0 would show, and is on for
+  exactly H + L[k(s)] cycles in subframe s;
+* ``chan_pre``, ``row_sel`` and ``row_dis`` do not depend on the mask.
+
+A write reaches the writable bits of every group on the same edge, two
+``core_clk`` edges after the edge that ends its data phase, whatever the
+register. A write whose data phase ends on the rising edge that begins cycle c
+of a slot therefore takes effect from the next slot when c is at most 1148,
+and from the slot after that when c is 1149, 1150 or 1151. In other words, a
+mask shows from the first slot whose cycle 0 begins at least four edges after
+the write. A write that lands in the display window never changes the slot in
+progress.
+
+Core reset clears the writable bits. The active copy has no reset. It is
+loaded at the end of every slot, including the slots before the first swap,
+in which the front-valid rule holds every enable low. The link reset touches
+neither copy.
+
 Frame buffer and bank swap
 --------------------------
 
