@@ -248,5 +248,6 @@ clean:
 
 include checks.mk
 include eco/strip/strip.mk
+include eco/mask/mask.mk
 include flow/views.mk
 include reports.mk
