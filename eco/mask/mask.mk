@@ -33,3 +33,83 @@ $(MASK_NETLIST): SYNTH_DIR := $(MASK_SYNTH_DIR)
 $(MASK_NETLIST): $(STAMPS)/mask_synth.sha256 $(MASK_SRC)/design.json
 	@mkdir -p $(MASK_SYNTH_DIR)
 	RTL_FILES="$(MASK_RTL_FILES)" SYNTH_DIR=$(MASK_SYNTH_DIR) $(RUN_SYNTHESIS) 2>&1 | tee $(MASK_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# OWN CHECKS
+# The checks of the released revisions, run on each mask revision's final
+# views. Each also runs on its bad input and must fail there. Pins are held to
+# the parent revision's final DEF exactly, since the ECO keeps the outline.
+MASK_REVISIONS := base strip
+MASK_PARENT_DEF_base := $(FINAL)/$(TOP).def
+MASK_PARENT_DEF_strip := $(STRIP_FINAL)/$(TOP).def
+MASK_CONFIG_base := signoff/$(TOP)_mask.toml
+MASK_CONFIG_strip := signoff/$(TOP)_strip_mask.toml
+MASK_DIE_BOTTOM_base := 0
+MASK_DIE_BOTTOM_strip := $(STRIP_DIE_BOTTOM)
+
+.PHONY: mask-four-state
+
+mask-four-state: $(MASK_SRC)/design.json
+	@mkdir -p $(MASK_BUILD)/four-state
+	$(RUN_FOUR_STATE) $(MASK_FOUR_STATE_FILES) --top quagga_xstate_tb > $(MASK_BUILD)/four-state/reset.log 2>&1 || (tail -5 $(MASK_BUILD)/four-state/reset.log; exit 1)
+	grep -q "XSTATE PASS" $(MASK_BUILD)/four-state/reset.log
+	! $(RUN_FOUR_STATE) $(MASK_FOUR_STATE_FILES) --top quagga_xstate_tb +no_reset > $(MASK_BUILD)/four-state/no_reset.log 2>&1
+	grep -q "XSTATE FAIL" $(MASK_BUILD)/four-state/no_reset.log
+
+MASK_FOUR_STATE_FILES = $(MASK_RTL_FILES) -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v \
+	$(MASK_SRC)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(MASK_SRC)/tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+	$(MASK_SRC)/tb/quagga_xstate_tb.sv
+
+define mask_checks
+.PHONY: mask-$(1)-pins mask-$(1)-floorplan mask-$(1)-skew mask-$(1)-scan mask-$(1)-checks
+
+mask-$(1)-pins: $(MASK_BUILD)/$(1)/final/$(TOP).def $$(MASK_PARENT_DEF_$(1))
+	python3 scripts/compare_pins.py --strip-um 0 $$(MASK_PARENT_DEF_$(1)) $(MASK_BUILD)/$(1)/final/$(TOP).def
+	sed -f tests/cases/strip_pins_moved.sed $(MASK_BUILD)/$(1)/final/$(TOP).def > $(MASK_BUILD)/$(1)/pins_moved.def
+	! cmp -s $(MASK_BUILD)/$(1)/final/$(TOP).def $(MASK_BUILD)/$(1)/pins_moved.def
+	! python3 scripts/compare_pins.py --strip-um 0 $$(MASK_PARENT_DEF_$(1)) $(MASK_BUILD)/$(1)/pins_moved.def > $(MASK_BUILD)/$(1)/pins_moved.log
+	grep -q "^FAIL north_west_east_unmoved" $(MASK_BUILD)/$(1)/pins_moved.log
+	grep -q "^FAIL south_moved_north" $(MASK_BUILD)/$(1)/pins_moved.log
+
+mask-$(1)-floorplan: $(MASK_BUILD)/$(1)/final/$(TOP).def
+	$(MASK_UTILIZATION) --def $(MASK_BUILD)/$(1)/final/$(TOP).def
+	python3 signoff/power_sources.py --die-bottom $$(MASK_DIE_BOTTOM_$(1)) --check $$(MASK_CONFIG_$(1))
+	sed -f tests/cases/strip_core_shrunk.sed $(MASK_BUILD)/$(1)/final/$(TOP).def > $(MASK_BUILD)/$(1)/core_shrunk.def
+	! cmp -s $(MASK_BUILD)/$(1)/final/$(TOP).def $(MASK_BUILD)/$(1)/core_shrunk.def
+	! $(MASK_UTILIZATION) --def $(MASK_BUILD)/$(1)/core_shrunk.def > $(MASK_BUILD)/$(1)/core_shrunk.log
+	grep -q "FAIL utilization" $(MASK_BUILD)/$(1)/core_shrunk.log
+
+mask-$(1)-skew: $(MASK_BUILD)/$(1)/final/$(TOP).def
+	FLOW_BUILD=$(MASK_BUILD)/$(1) FINAL_DEF=$(MASK_BUILD)/$(1)/final/$(TOP).def SPEF_DIR=$(MASK_BUILD)/$(1)/skew \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(MASK_BUILD)/$(1)/skew.log 2>&1; \
+	    status=$$$$?; grep -E "^(pass|FAIL)" $(MASK_BUILD)/$(1)/skew.log; exit $$$$status
+	! FLOW_BUILD=$(MASK_BUILD)/$(1) FINAL_DEF=$(MASK_BUILD)/$(1)/final/$(TOP).def SPEF_DIR=$(MASK_BUILD)/$(1)/skew \
+	    SKEW_LIMITS=tests/cases/clock_skew_limit_zero.tcl REUSE_SPEF=1 \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(MASK_BUILD)/$(1)/skew_case.log 2>&1
+	grep -q "^FAIL" $(MASK_BUILD)/$(1)/skew_case.log
+
+mask-$(1)-scan: $(MASK_BUILD)/$(1)/final/$(TOP).v $(MASK_BUILD)/$(1)/scan_chains.txt
+	@mkdir -p $(MASK_BUILD)/$(1)/scan
+	$(RUN_SCAN_SHIFT) $(SCAN_FILES) $(MASK_BUILD)/$(1)/final/$(TOP).v --top scan_shift_tb $$(call chain_lengths,$(MASK_BUILD)/$(1)/scan_chains.txt) \
+	    > $(MASK_BUILD)/$(1)/scan/shift.log 2>&1; status=$$$$?; grep "^scan:" $(MASK_BUILD)/$(1)/scan/shift.log; exit $$$$status
+	sed -f tests/cases/scan_chain_cut.sed $(MASK_BUILD)/$(1)/final/$(TOP).v > $(MASK_BUILD)/$(1)/scan/cut.v
+	! cmp -s $(MASK_BUILD)/$(1)/final/$(TOP).v $(MASK_BUILD)/$(1)/scan/cut.v
+	! $(RUN_SCAN_SHIFT) $(SCAN_FILES) $(MASK_BUILD)/$(1)/scan/cut.v --top scan_shift_tb $$(call chain_lengths,$(MASK_BUILD)/$(1)/scan_chains.txt) \
+	    > $(MASK_BUILD)/$(1)/scan/cut.log 2>&1
+	grep -q "chains do not shift" $(MASK_BUILD)/$(1)/scan/cut.log
+
+# Every step runs, and the target fails if any of them failed.
+mask-$(1)-signoff: mask-$(1)
+	@failed=0; \
+	signoff run $$(MASK_CONFIG_$(1)) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in pins floorplan skew scan; do \
+	    $(MAKE) --no-print-directory mask-$(1)-$$$$check || { failed=1; echo "mask-$(1)-$$$$check FAILED"; }; \
+	done; \
+	exit $$$$failed
+endef
+
+chain_lengths = $(shell awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' $(1))
+
+MASK_UTILIZATION = python3 scripts/check_floorplan.py --utilization-only \
+	--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+
+$(foreach revision,$(MASK_REVISIONS),$(eval $(call mask_checks,$(revision))))
