@@ -21,7 +21,7 @@ FINAL := $(BUILD)/final
 
 include tools/tools.mk
 
-.PHONY: all views synth floorplan place clock route final gds report-place early check-floorplan check-skew check-scan signoff clean FORCE
+.PHONY: all views synth floorplan place clock route final gds report-place early check-floorplan check-skew check-scan signoff base-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -30,13 +30,13 @@ all: place
 # A stage depends on the stamp of its inputs, not on the inputs themselves.
 # The stamp holds their SHA-256 sums and is rewritten only when a sum
 # changes, so a file whose date alone is new (a checkout, a touch, a stage
-# that wrote the same database again) redoes nothing after it.
+# that wrote the same database again) redoes nothing after it. Each make
+# writes its own temporary file, since the sign-off targets run side by side.
 .SECONDEXPANSION:
 $(STAMPS)/%.sha256: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) > $@.new
-	@echo '$(command_$*)' | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$; sha256sum $(inputs_$*) > $$new && echo '$(command_$*)' | sha256sum >> $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -226,18 +226,27 @@ check-scan: $(FINAL)/$(TOP).v
 	grep -q "chains do not shift" $(BUILD)/scan/cut.log
 
 # SIGN-OFF
-# Builds whatever is missing up to the GDS, then runs the sign-off command
-# and the project's own checks. Every step runs, and the target fails if
-# any of them failed. The sign-off command stays off the line of the
-# recursive make, so that make -n does not start it. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# Builds release 1.0's two revisions and the two mask revisions of release
+# 1.1 up to their GDS, then runs the four sign-offs and the project's own
+# checks side by side. Every step runs, and the target fails if any of them
+# failed. The sign-off command stays off the line of the recursive make, so
+# that make -n does not start it. SIGNOFF_FLAGS=--record writes the runs'
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS = -j $(SIGNOFF_CORES)
+SIGNOFF_TARGETS := base-signoff strip-signoff mask-base-signoff mask-strip-signoff mask-four-state
 
-signoff: gds
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.exit
-	$(MAKE) --no-print-directory -k check-floorplan check-skew check-scan check-four-state; checks=$$?; \
-	    $(MAKE) --no-print-directory strip-signoff; strip=$$?; \
-	    test $$checks -eq 0 && test $$strip -eq 0 && test "$$(cat $(BUILD)/signoff.exit)" -eq 0
+signoff:
+	$(MAKE) --no-print-directory gds strip
+	$(MAKE) --no-print-directory -j 2 mask-base mask-strip
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_TARGETS)) --output-sync=target $(SIGNOFF_TARGETS)
+
+base-signoff: gds
+	@failed=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-skew check-scan check-four-state || failed=1; \
+	exit $$failed
 
 # EARLY SIGN-OFF
 early: $(BUILD)/5_place.def

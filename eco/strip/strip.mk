@@ -27,9 +27,8 @@ $(STRIP_BUILD)/views/%: $(VIEWS)/%
 # INPUT STAMPS
 $(STRIP_STAMPS)/%.sha256: $$(strip_inputs_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(strip_inputs_$*) > $@.new
-	@echo '$(strip_command_$*)' | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$; sha256sum $(strip_inputs_$*) > $$new && echo '$(strip_command_$*)' | sha256sum >> $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # STAGES
 # Stage name, the database it reads and its script.
@@ -117,7 +116,7 @@ strip-floorplan: $(STRIP_FINAL)/$(TOP).def
 # Every step runs, and the target fails if any of them failed.
 strip-signoff: strip
 	@failed=0; \
-	signoff run signoff/$(TOP)_strip.toml $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/$(TOP)_strip.toml $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in pins equivalence skew scan floorplan; do \
 	    $(MAKE) --no-print-directory strip-$$check || { failed=1; echo "strip-$$check FAILED"; }; \
 	done; \
