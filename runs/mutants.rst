@@ -112,16 +112,17 @@ without pauses. The stall run of mutants 25 and 28 prints::
 Counts
 ------
 
-======= ============================================== ========== ==========
-commit  run (``--out``)                                 all        control
-======= ============================================== ========== ==========
-cb66be0 ``/var/cache/quagga-lsc/mutants-out/before``    27 of 30   17 of 20
-3f97e1b ``/var/cache/quagga-lsc/mutants-out/after``     29 of 30   17 of 20
-6b1c102 release run r15, base and strip                29 of 30   17 of 20
-======= ============================================== ========== ==========
+======= ===================================================== ========== ==========
+commit  run                                                   all        control
+======= ===================================================== ========== ==========
+cb66be0 ``--only bench,mutants`` on ``quagga_lsc``, old bench  27 of 30   17 of 20
+3f97e1b ``--only bench,mutants`` on ``quagga_lsc``, new bench  29 of 30   17 of 20
+6b1c102 release run r15, ``quagga_lsc`` and                   29 of 30   17 of 20
+        ``quagga_lsc_strip``
+======= ===================================================== ========== ==========
 
 The bars are 26 of 30 and 14 of 20. On 3f97e1b the run with ``--only
-design,bench,coverage`` (``mutants-out/after-coverage``) passed. Every run
+design,bench,coverage`` on ``quagga_lsc`` passed. Every run
 ends with BENCH PASS, and the runs cover 100% of the lines (524 of 524) and
 99.4% of the branches (169 of 170, all but the scan bypass of the reset
 synchronizer). The seven runs took 33.4 s together against 31.0 s before.
@@ -155,5 +156,5 @@ Open items
   last pixel of a frame was taken at the first edge of a link reset and the
   model did not see that frame wait for the swap. After it all 30 passed. The
   seven sign-off runs end with BENCH PASS and took 28.6 s together against
-  31.2 s before (``/var/cache/quagga-lsc/seed15-out/after`` and
-  ``seed15-out/before``).
+  31.2 s before, in ``--only design,bench`` runs on ``quagga_lsc`` at commit
+  6b1c102 and at its parent.
