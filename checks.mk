@@ -3,10 +3,10 @@ include tools/simulation.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts
 # them, so that one log shows every miss.
-CHECK_STEPS := function place equivalence early floorplan four-state
+CHECK_STEPS := function mask-function place equivalence early floorplan four-state
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: check check-function check-place check-equivalence check-early check-four-state
+.PHONY: check check-function check-mask-function check-place check-equivalence check-early check-four-state
 
 check:
 	@passed=0; failed=0; \
@@ -22,6 +22,10 @@ check:
 
 check-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
+
+# The mask revision's RTL and bench are the patched copy's.
+check-mask-function: mask-source
+	signoff run signoff/$(TOP)_mask.toml --only lock,design,bench --out build/signoff-mask-function
 
 check-place: place
 
