@@ -29,6 +29,10 @@ max = 48.0
 [frozen]
 start = "build/strip/final/quagga_lsc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the patched netlist's cones replace the next-state logic of the AHB slave's registers and of the channel port flops, and the old gates are removed"
+# BEGIN REMOVED CELLS (written by eco/mask/frozen_except.py)
+except = []
+# END REMOVED CELLS
 
 [[mode]]
 name = "func"
