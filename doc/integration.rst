@@ -225,6 +225,32 @@ these differences:
   netlist. Both are proved equivalent to the frozen netlist.
 - The met5 grid loses its lowest strap of each net (Power).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the channel mask (Quagga-LSC specification, Channel mask) as
+a functional ECO on each revision's released final layout, which gives the
+two mask revisions ``quagga_lsc_mask`` (from the base revision) and
+``quagga_lsc_strip_mask`` (from the strip revision). Chip integration sees
+these differences against release 1.0:
+
+- Twelve registers, ``CHAN_MASK0`` to ``CHAN_MASK11`` at 0x0010 to 0x003C,
+  answer where release 1.0 gave an ERROR response (Quagga-LSC interface).
+  Firmware that relied on that response must change. A read of a mask
+  register takes 4 wait states.
+- Ports, pins, pin order, outline and the supply grid are those of the parent
+  revision, and the pin order file is the same.
+- The released cells keep their places. The old next-state logic of the AHB
+  slave's registers and of the channel port flops is replaced by the patched
+  netlist's, and the new flops, clock gates and gates are placed in the free
+  sites of the output band and the AHB slave's area.
+- The new flops hang on the group clock gates and the core tree, and the ECO
+  adds clock buffers on early leaf nets, so the clock insertion delay differs
+  from release 1.0's. The timing views of each mask revision must be used
+  with its own layout.
+- The scan chains gain the new flops, so their lengths differ from release
+  1.0's. The chain order is written with each mask revision's build.
+
 Views
 -----
 
