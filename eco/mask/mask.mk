@@ -33,3 +33,107 @@ $(MASK_NETLIST): SYNTH_DIR := $(MASK_SYNTH_DIR)
 $(MASK_NETLIST): $(STAMPS)/mask_synth.sha256 $(MASK_SRC)/design.json
 	@mkdir -p $(MASK_SYNTH_DIR)
 	RTL_FILES="$(MASK_RTL_FILES)" SYNTH_DIR=$(MASK_SYNTH_DIR) $(RUN_SYNTHESIS) 2>&1 | tee $(MASK_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# LAYOUT ECO
+# Each revision's released final database is patched, repaired, routed,
+# evened out and filled in a folder of its own, by the same scripts. While
+# the release builds live elsewhere, MASK_BASE_START and MASK_STRIP_START
+# can point at their final databases, with their SPEFs beside them.
+MASK_BASE_START ?= $(FINAL)/$(TOP).odb
+MASK_STRIP_START ?= $(STRIP_FINAL)/$(TOP).odb
+MASK_CHAINS ?= $(BUILD)/scan_chains.txt
+MASK_REVISIONS := base strip
+MASK_SCRIPTS := eco/mask/cones.py eco/mask/changed.txt
+
+include tools/mask.mk
+
+.PHONY: mask-base mask-strip mask-equivalence-base mask-equivalence-strip mask-skew-base mask-skew-strip \
+	mask-scan-base mask-scan-strip mask-area-base mask-area-strip
+
+$(MASK_BUILD)/%/views/stamp: $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	cp $(SRAM_VIEWS) $(@D)/
+	touch $@
+
+# Revision name, its start database and the die bottom of its floorplan.
+define mask_revision
+MASK_$(1)_BUILD := $(MASK_BUILD)/$(1)
+MASK_$(1)_ENV = FLOW_BUILD=$$(MASK_$(1)_BUILD) MASK_START=$(2) MASK_NETLIST=$(MASK_NETLIST) SCAN_CHAINS=$(MASK_CHAINS) \
+	DIE_BOTTOM=$(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+MASK_$(1)_COMMON = flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $$(MASK_$(1)_BUILD)/views/stamp
+
+mask-$(1): $$(MASK_$(1)_BUILD)/final/$(TOP).gds $$(MASK_$(1)_BUILD)/final/$(TOP).png
+
+$$(MASK_$(1)_BUILD)/stamps/%.sha256: $$$$(mask_$(1)_inputs_$$$$*) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(mask_$(1)_inputs_$$*) > $$@.new
+	@echo '$$(mask_$(1)_command_$$*)' | sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Revision name, stage name, the files it reads and its script.
+define mask_stage
+mask_$(1)_inputs_$(2) = $(3) $(4) $$(MASK_$(1)_COMMON)
+mask_$(1)_command_$(2) = $$(MASK_$(1)_ENV) $$(RUN_LAYOUT) $(4)
+$$(MASK_$(1)_BUILD)/$(2).odb: $$(MASK_$(1)_BUILD)/stamps/$(2).sha256
+	$$(MASK_$(1)_ENV) $$(RUN_LAYOUT) $(4) > $$(MASK_$(1)_BUILD)/$(2).log 2>&1 || (tail -20 $$(MASK_$(1)_BUILD)/$(2).log; exit 1)
+endef
+
+# Revision name.
+define mask_stages
+$(call mask_stage,$(1),1_patch,$$(MASK_$(1)_START_DB) $(MASK_NETLIST) $(MASK_CHAINS) $(MASK_SCRIPTS),eco/mask/patch.tcl)
+$(call mask_stage,$(1),2_repair,$$(MASK_$(1)_BUILD)/1_patch.odb $$(MASK_$(1)_SPEFS),eco/mask/repair.tcl)
+$(call mask_stage,$(1),3_route,$$(MASK_$(1)_BUILD)/2_repair.odb,eco/mask/route.tcl)
+$(call mask_stage,$(1),4_skew,$$(MASK_$(1)_BUILD)/3_route.odb eco/strip/clock_latencies.tcl,eco/mask/skew.tcl)
+$(call mask_stage,$(1),5_hold,$$(MASK_$(1)_BUILD)/4_skew.odb,eco/mask/hold.tcl)
+$(call mask_stage,$(1),6_fill,$$(MASK_$(1)_BUILD)/5_hold.odb,eco/mask/fill.tcl)
+
+# FINAL VIEWS
+mask_$(1)_inputs_final = $$(MASK_$(1)_BUILD)/6_fill.odb eco/mask/final.tcl $$(MASK_$(1)_COMMON)
+mask_$(1)_command_final = $$(MASK_$(1)_ENV) $$(RUN_LAYOUT) eco/mask/final.tcl
+
+$$(MASK_$(1)_BUILD)/final/$(TOP).def $$(MASK_$(1)_BUILD)/final/$(TOP).v &: $$(MASK_$(1)_BUILD)/stamps/final.sha256
+	@mkdir -p $$(MASK_$(1)_BUILD)/final
+	$$(MASK_$(1)_ENV) $$(RUN_LAYOUT) eco/mask/final.tcl > $$(MASK_$(1)_BUILD)/final.log 2>&1 || (tail -20 $$(MASK_$(1)_BUILD)/final.log; exit 1)
+
+# GDS AND PICTURE
+mask_$(1)_inputs_gds = $$(MASK_$(1)_BUILD)/final/$(TOP).def flow/merge_gds.py $(SRAM_LEFS)
+mask_$(1)_command_gds = $(command_gds)
+
+$$(MASK_$(1)_BUILD)/final/$(TOP).gds: $$(MASK_$(1)_BUILD)/stamps/gds.sha256
+	$(command_gds) --top $(TOP) --def $$(MASK_$(1)_BUILD)/final/$(TOP).def --out $$@ > $$(MASK_$(1)_BUILD)/gds.log 2>&1 || (tail -20 $$(MASK_$(1)_BUILD)/gds.log; exit 1)
+
+mask_$(1)_inputs_picture = $$(MASK_$(1)_BUILD)/final/$(TOP).def flow/layout_image.tcl $$(MASK_$(1)_BUILD)/views/stamp
+mask_$(1)_command_picture = $(command_picture)
+
+$$(MASK_$(1)_BUILD)/final/$(TOP).png: $$(MASK_$(1)_BUILD)/stamps/picture.sha256
+	FLOW_BUILD=$$(MASK_$(1)_BUILD) FINAL_DEF=$$(MASK_$(1)_BUILD)/final/$(TOP).def IMAGE=$$@ $(command_picture) > $$(MASK_$(1)_BUILD)/picture.log 2>&1 || (tail -20 $$(MASK_$(1)_BUILD)/picture.log; exit 1)
+
+# CHECKS
+# The skew check and the scan shift check of the base revision, on this
+# revision's final views and with the chain lengths of its own list.
+mask-skew-$(1): $$(MASK_$(1)_BUILD)/final/$(TOP).def
+	FLOW_BUILD=$$(MASK_$(1)_BUILD) FINAL_DEF=$$(MASK_$(1)_BUILD)/final/$(TOP).def SPEF_DIR=$$(MASK_$(1)_BUILD)/skew \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $$(MASK_$(1)_BUILD)/skew.log 2>&1; \
+	    status=$$$$?; grep -E "^(pass|FAIL)" $$(MASK_$(1)_BUILD)/skew.log; exit $$$$status
+
+mask-scan-$(1): $$(MASK_$(1)_BUILD)/final/$(TOP).v
+	@mkdir -p $$(MASK_$(1)_BUILD)/scan
+	$(RUN_SCAN_SHIFT) $(SCAN_FILES) $$(MASK_$(1)_BUILD)/final/$(TOP).v --top scan_shift_tb \
+	    $$(shell awk '{count[$$$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' $$(MASK_$(1)_BUILD)/scan_chains.txt) \
+	    > $$(MASK_$(1)_BUILD)/scan/shift.log 2>&1; status=$$$$?; grep "^scan:" $$(MASK_$(1)_BUILD)/scan/shift.log; exit $$$$status
+
+mask-area-$(1): $$(MASK_$(1)_BUILD)/final/$(TOP).def
+	python3 eco/mask/area.py --build $$(MASK_$(1)_BUILD) --start-def $$(basename $$(MASK_$(1)_START_DB)).def \
+	    --def $$(MASK_$(1)_BUILD)/final/$(TOP).def --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+endef
+
+MASK_base_START_DB := $(MASK_BASE_START)
+MASK_strip_START_DB := $(MASK_STRIP_START)
+MASK_base_SPEFS = $(basename $(MASK_BASE_START))_ss.spef $(basename $(MASK_BASE_START))_ff.spef
+MASK_strip_SPEFS = $(basename $(MASK_STRIP_START))_ss.spef $(basename $(MASK_STRIP_START))_ff.spef
+
+$(eval $(call mask_revision,base,$(MASK_BASE_START),0.0))
+$(eval $(call mask_revision,strip,$(MASK_STRIP_START),$(STRIP_DIE_BOTTOM)))
+$(eval $(call mask_stages,base))
+$(eval $(call mask_stages,strip))

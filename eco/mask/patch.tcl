@@ -98,7 +98,8 @@ close $in
 
 # OLD CONES
 # The changed registers let go of their data cones, and every gate left
-# without a reader goes, back to the registers, ports and macros.
+# without a reader goes, back to the registers, ports and macros. Input
+# port buffers stay, since the new cones read the ports through them.
 set removed {}
 proc sweep {net} {
     foreach iterm [$net getITerms] {
@@ -113,9 +114,13 @@ proc sweep {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {![$master isBlock] && ![is_sequential [$master getName]]} {
-            lappend drivers $inst
+        if {[$master isBlock] || [is_sequential [$master getName]]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+                return
+            }
         }
+        lappend drivers $inst
     }
     odb::dbNet_destroy $net
     foreach inst $drivers {
@@ -395,11 +400,14 @@ foreach inst $new_insts {
         }
     }
 }
+
 puts "patch: $moved_loads new inputs moved to a nearer net of their source's buffer tree"
 
 # CLOCK LEAVES
-# Leaf nets are those driven by a clock buffer with a register or clock
-# gate on them, found below the clock port or below a gate and its copies.
+# Leaf nets are those driven by a clock buffer with flip-flops on them,
+# found below the clock port or below a gate and its copies. A net that
+# feeds only clock gates lies higher in the tree, and a flop there was
+# 1.2 ns early.
 proc leaf_nets {net} {
     set found {}
     set work [list $net]
@@ -417,7 +425,7 @@ proc leaf_nets {net} {
                         lappend work [$output getNet]
                     }
                 }
-            } elseif {[is_sequential $master]} {
+            } elseif {[regexp {__s?df} $master]} {
                 incr sinks
             }
         }
@@ -452,6 +460,32 @@ proc gate_copies {name} {
     return $copies
 }
 
+# A leaf takes at most two new flops while a leaf nearby has room: with
+# every new flop of the AHB slave on its nearest leaf, that leaf's clock
+# slew reached 291 ps at tt against the 150 ps limit.
+set leaf_room 2
+set leaf_added {}
+proc open_leaf {x y entries} {
+    global leaf_room leaf_added
+    set sorted [lsort -real -index 0 [lmap entry $entries {
+        lassign $entry entry_x entry_y net
+        list [expr {abs($entry_x - $x) + abs($entry_y - $y)}] $net
+    }]]
+    for {set room $leaf_room} {1} {incr room} {
+        foreach entry $sorted {
+            set net [lindex $entry 1]
+            set name [$net getName]
+            if {![dict exists $leaf_added $name] || [dict get $leaf_added $name] < $room} {
+                dict incr leaf_added $name
+                return $net
+            }
+        }
+        if {![llength $sorted]} {
+            return ""
+        }
+    }
+}
+
 set root_leaves {}
 set gated_leaves {}
 set clocked 0
@@ -465,7 +499,7 @@ foreach edit $later {
             if {![dict exists $root_leaves $source]} {
                 dict set root_leaves $source [leaf_nets [[$block findBTerm $source] getNet]]
             }
-            set net [nearest $x $y [dict get $root_leaves $source]]
+            set net [open_leaf $x $y [dict get $root_leaves $source]]
         }
         gated {
             if {![dict exists $gated_leaves $source]} {
@@ -475,7 +509,7 @@ foreach edit $later {
                 }
                 dict set gated_leaves $source $leaves
             }
-            set net [nearest $x $y [dict get $gated_leaves $source]]
+            set net [open_leaf $x $y [dict get $gated_leaves $source]]
         }
         new {
             set net [[[find_inst $source] findITerm GCLK] getNet]
@@ -486,6 +520,15 @@ foreach edit $later {
     }
     attach [$inst findITerm $pin] $net
     incr clocked
+
+    # A flop on a core leaf moves next to the leaf's driver: placed by its
+    # data pins alone, such flops lengthened their leaves, and one leaf of
+    # the frame buffer came out 0.26 ns later.
+    if {$kind eq "root" && [string match *sdf* [[$inst getMaster] getName]]} {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        $inst setLocation $driver_x $driver_y
+    }
 }
 puts "patch: $clocked new clock pins joined their leaf nets"
 
@@ -509,9 +552,11 @@ foreach edit $later {
 }
 
 # SCAN
-# A new flop takes the test enable of the nearest released scan flop, and
-# goes into the core chain right behind it. No flop goes after the last of a
-# chain, so that the scan outputs keep their nets.
+# A new flop goes into a core chain right behind the nearest released scan
+# flop on its own leaf net, or behind the nearest one where its leaf has
+# none, and takes that flop's test enable. Equal clocks keep the shift
+# path free of hold buffers. No flop goes after the last of a chain, so
+# that the scan outputs keep their nets.
 set chain_of {}
 set chain_lists {}
 set in [open $::env(SCAN_CHAINS)]
@@ -523,18 +568,26 @@ foreach line [split [read $in] \n] {
 }
 close $in
 set chain_flops {}
+set chain_flops_by_clock {}
 dict for {chain names} $chain_lists {
     if {$chain == 0} continue
     foreach name [lrange $names 0 end-1] {
         set inst [find_inst $name]
         if {[regexp {__sdf(rtn|bbn)_} [[$inst getMaster] getName]]} continue
-        lappend chain_flops [list {*}[center $inst] $inst]
+        set entry [list {*}[center $inst] $inst]
+        lappend chain_flops $entry
+        dict lappend chain_flops_by_clock [[[$inst findITerm CLK] getNet] getName] $entry
     }
 }
 set inserted 0
 foreach inst $new_flops {
     lassign [center $inst] x y
-    set previous [nearest $x $y $chain_flops]
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $chain_flops_by_clock $clock]} {
+        set previous [nearest $x $y [dict get $chain_flops_by_clock $clock]]
+    } else {
+        set previous [nearest $x $y $chain_flops]
+    }
     set previous_name [plain_name [$previous getName]]
     set chain [dict get $chain_of $previous_name]
     set names [dict get $chain_lists $chain]

@@ -12,6 +12,12 @@ foreach name [split [read $in] \n] {
     }
 }
 close $in
+set released_places {}
+foreach inst [$block getInsts] {
+    if {![dict exists $patch_cells [$inst getName]]} {
+        dict set released_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
 set changed_nets {}
 set in [open $build_dir/changed_nets.txt]
 foreach name [split [read $in] \n] {
@@ -20,15 +26,44 @@ foreach name [split [read $in] \n] {
     }
 }
 close $in
+
 # PARASITICS
 # Released nets take the released layout's extracted parasitics, since
 # placement estimates of the routed clock tree are far off. New nets and
-# those the patch changed keep their estimates.
+# those the patch changed keep their estimates: the released parasitics of
+# a changed net know nothing of its new pins, and repair then left a
+# register driving 0.55 pF across the die.
+# Clock nets keep theirs all the same: estimates of the routed tree put
+# the mean latency, from which the port budgets count, 0.12 ns late.
 set released_dir [file dirname $::env(MASK_START)]
-wire_model max
-estimate_parasitics -placement
-read_spef -corner ss $released_dir/${top}_ss.spef
-read_spef -corner ff $released_dir/${top}_ff.spef
+set out [open $build_dir/changed_data_nets.txt w]
+dict for {name -} $changed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+            set clock 1
+            break
+        }
+    }
+    if {!$clock} {
+        puts $out $name
+    }
+}
+close $out
+foreach corner {ss ff} {
+    puts [exec python3 eco/mask/parasitics.py --spef $released_dir/${top}_$corner.spef \
+        --changed $build_dir/changed_data_nets.txt --out $build_dir/released_$corner.spef]
+}
+proc read_parasitics {} {
+    global build_dir
+    wire_model max
+    estimate_parasitics -placement
+    read_spef -corner ss $build_dir/released_ss.spef
+    read_spef -corner ff $build_dir/released_ff.spef
+}
+read_parasitics
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -156,21 +191,17 @@ foreach inst [$block getInsts] {
 }
 
 # ELECTRICAL AND SETUP REPAIR
+# Routes came out longer than the estimates, and 11 pins broke the slew
+# limit at sign-off without a margin here.
+set electrical_margin 10                ;# percent under the slew and load limits
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_placing_again
 
 # FAILING PATHS
 # Cells of the patch on a path that still fails are moved onto the line
 # between their neighbours on the path, the ends staying where they are,
 # and the path is repaired again on fresh estimates.
-proc read_parasitics {} {
-    global released_dir top
-    wire_model max
-    estimate_parasitics -placement
-    read_spef -corner ss $released_dir/${top}_ss.spef
-    read_spef -corner ff $released_dir/${top}_ff.spef
-}
 set straighten_rounds 3
 for {set round 0} {$round < $straighten_rounds} {incr round} {
     set path_ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
@@ -225,18 +256,38 @@ for {set round 0} {$round < $straighten_rounds} {incr round} {
         }
     }
     read_parasitics
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_placing_again
 }
 
-# HOLD REPAIR
-repair_timing -hold -hold_margin $eco_hold_margin
+# AREA RECOVERY
+# The strip revision has 18,475 um2 left under its 48% utilization, so
+# the patch's cells give back what timing leaves them, down to a margin
+# that routing will take.
+set recovery_margin 0.5                 ;# ns of setup kept at ss
+repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
+
+# RELEASED PLACEMENT
+# Repair with cell moves shifted a few released cells by a site or two in
+# a trial (a hold buffer and seven plane flops). Moves are off now, and any
+# released cell that still strays goes back before legalization.
+set restored 0
+dict for {name place} $released_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        lassign $place x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+}
+puts "repair: $restored released cells put back in place"
 
 # LEGALIZATION
+# Released cells are locked, so that only the patch and its repair move.
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $released_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -1,0 +1,118 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage 4_skew
+set block [ord::get_db_block]
+
+# VIOLATIONS
+# New flops on gated leaf nets and the leaf buffers move clock edges, so
+# hold is judged again on extracted parasitics.
+extract_corners 5_hold_before
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "hold: setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" $setup_slack $hold_slack $electrical]
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
+    puts "hold: nothing to mend"
+    save_stage 5_hold
+    exit
+}
+
+# CELLS BEFORE
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Released cells and clock nets are kept as they are, so repair buffers
+# data nets and sizes only the ECO's own cells, and moves no cell. Hold
+# repair pads only the ends that miss the margin: without that it padded
+# 1326 released paths for 16 that failed.
+set own {}
+foreach list_file [list $build_dir/added_cells.txt $build_dir/repair_cells.txt] {
+    set in [open $list_file]
+    foreach name [split [read $in] \n] {
+        if {$name ne ""} {
+            dict set own $name 1
+        }
+    }
+    close $in
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $own [$inst getName]] && ![string match clock_skew* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+            $net setDoNotTouch 1
+            lappend held $net
+            break
+        }
+    }
+}
+global_route -start_incremental
+set electrical_margin 10                ;# percent, for the nets routed again
+if {$electrical > 0} {
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
+if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_placing_again
+}
+if {$hold_slack < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+}
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES OF CHANGED NETS
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "hold: [dict size $changed] nets routed again"
+global_route -end_incremental
+global_connect
+
+# ROUTE
+set report_dir $build_dir/reports
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/5_hold_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas -report_file $report_dir/5_hold_antenna.rpt] == 0} break
+    repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/5_hold_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+save_stage 5_hold
