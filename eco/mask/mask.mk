@@ -82,7 +82,7 @@ endef
 # Revision name.
 define mask_stages
 $(call mask_stage,$(1),1_patch,$$(MASK_$(1)_START_DB) $(MASK_NETLIST) $(MASK_CHAINS) $(MASK_SCRIPTS),eco/mask/patch.tcl)
-$(call mask_stage,$(1),2_repair,$$(MASK_$(1)_BUILD)/1_patch.odb $$(MASK_$(1)_SPEFS),eco/mask/repair.tcl)
+$(call mask_stage,$(1),2_repair,$$(MASK_$(1)_BUILD)/1_patch.odb $$(MASK_$(1)_SPEFS) eco/mask/parasitics.py,eco/mask/repair.tcl)
 $(call mask_stage,$(1),3_route,$$(MASK_$(1)_BUILD)/2_repair.odb,eco/mask/route.tcl)
 $(call mask_stage,$(1),4_skew,$$(MASK_$(1)_BUILD)/3_route.odb eco/strip/clock_latencies.tcl,eco/mask/skew.tcl)
 $(call mask_stage,$(1),5_hold,$$(MASK_$(1)_BUILD)/4_skew.odb,eco/mask/hold.tcl)

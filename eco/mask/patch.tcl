@@ -205,7 +205,8 @@ foreach edit $edits {
 
 # CONNECTIONS
 # A port read by the old cones through an input buffer is read at the
-# buffer's output, where the old cones read it.
+# buffer's output, where the old cones read it. Hold repair made some of
+# those buffers delay cells.
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -216,7 +217,7 @@ proc port_net {name} {
         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
-        if {![regexp {__buf_\d+$} [[$inst getMaster] getName]]} break
+        if {![regexp {__(buf|clkbuf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} break
         set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
         if {[$output getNet] eq "NULL"} break
         set net [$output getNet]
@@ -321,6 +322,31 @@ for {set round 0} {$round < $placement_rounds} {incr round} {
         }
     }
 }
+# A new clock gate drives its flops without a tree, so they are drawn
+# together round their mean place: spread over their group, 16 mask flops
+# gave a clock slew of 239 ps at tt against the 150 ps limit.
+set gate_flops {}
+foreach edit $later {
+    lassign $edit kind name - source_kind source
+    if {$kind eq "clock" && $source_kind eq "new"} {
+        dict lappend gate_flops $source [find_inst $name]
+    }
+}
+dict for {source members} $gate_flops {
+    set gate [find_inst $source]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        lassign [dict get $position $member] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set middle [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach member [list $gate {*}$members] {
+        dict set position $member $middle
+    }
+}
+
 set fences {}
 foreach group [$block getGroups] {
     if {[regexp {^output_group_(\d+)$} [$group getName] -> index]} {

@@ -74,8 +74,11 @@ proc center {inst} {
 # A new clock gate drives its 16 flops without a tree, and the smallest
 # gate put them 1.2 ns behind the mean latency. Each is sized up and taken
 # to the net of the core clock tree nearby whose arrival brings its flops
-# closest to the mean latency of the released flops.
-proc arrival {pin} {
+# closest to the mean latency of the released flops. A net takes one new
+# gate at most: two gates 300 um off one clkbuf_4 made its whole branch
+# 0.44 ns later. Hung on the group's own gate net instead, the flops were
+# 1.1 ns early, and on the nearest leaf 0.4 ns late.
+proc clock_arrival {pin} {
     sta::with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
     set head "(core_clk ^) r "
     set at [string first $head $text]
@@ -101,8 +104,7 @@ while {[llength $work]} {
     set work [lassign $work net]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-        set box [[$driver getInst] getBBox]
-        lappend tree [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net $driver]
+        lappend tree [list {*}[center [$driver getInst]] $net $driver]
     }
     foreach load [$net getITerms] {
         if {![$load isInputSignal] || ![regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} continue
@@ -113,35 +115,34 @@ while {[llength $work]} {
         }
     }
 }
-foreach name [dict keys $patch_cells] {
+set used {}
+foreach name [lsort [dict keys $patch_cells]] {
     set gate [$block findInst $name]
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
     $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     set clock_pin [$gate findITerm CLK]
-    set gate_arrival [arrival [get_pins [$gate getName]/CLK]]
+    set gate_arrival [clock_arrival [get_pins [$gate getName]/CLK]]
     set flop_latencies {}
     foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$load isInputSignal]} {
-            lappend flop_latencies [arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+            lappend flop_latencies [clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
         }
     }
     set insertion [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies] - $gate_arrival}]
     set target [expr {$mean - $insertion}]
-    set box [$gate getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [center $gate] x y
     set best [$clock_pin getNet]
     set best_error [expr {abs($gate_arrival - $target)}]
     foreach entry $tree {
         lassign $entry net_x net_y net driver
-        if {abs($net_x - $x) + abs($net_y - $y) > $gate_reach * $dbu} continue
-        set net_arrival [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-        if {$net_arrival eq ""} continue
-        if {abs($net_arrival - $target) < $best_error} {
+        if {abs($net_x - $x) + abs($net_y - $y) > $gate_reach * $dbu || [dict exists $used [$net getName]]} continue
+        set net_arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        if {$net_arrival ne "" && abs($net_arrival - $target) < $best_error} {
             set best $net
             set best_error [expr {abs($net_arrival - $target)}]
         }
     }
+    dict set used [$best getName] 1
     if {$best ne [$clock_pin getNet]} {
         set old [$clock_pin getNet]
         $clock_pin disconnect
@@ -153,7 +154,7 @@ foreach name [dict keys $patch_cells] {
         }
     }
     puts [format "repair: %s on %s, insertion %.3f ns, clock arrival %.3f for %.3f" [$gate getName] [$best getName] \
-        $insertion [arrival [get_pins [$gate getName]/CLK]] $target]
+        $insertion [clock_arrival [get_pins [$gate getName]/CLK]] $target]
 }
 
 # RELEASED NETS AND CELLS
@@ -202,9 +203,9 @@ repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_placing_again
 # Cells of the patch on a path that still fails are moved onto the line
 # between their neighbours on the path, the ends staying where they are,
 # and the path is repaired again on fresh estimates.
-set straighten_rounds 3
+set straighten_rounds 6
 for {set round 0} {$round < $straighten_rounds} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 -slack_max 0 -sort_by_slack]
     if {![llength $path_ends]} break
     set moved {}
     foreach path_end $path_ends {
