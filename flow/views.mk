@@ -10,9 +10,11 @@ library_corner_tt := tt_025C_1v80
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .v .lef .pins $(HANDOFF_CORNERS:%=_%.spef) \
 	$(HANDOFF_MODES:%=_%.sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(library_corner_$(corner)).lib))
 
-.PHONY: handoff handoff-base handoff-strip
+.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip
 
-handoff: handoff-base handoff-strip
+HANDOFF_REVISIONS := base strip mask_base mask_strip
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # REVISIONS
 # Each revision's final views, SRAM views and layout session settings.
@@ -24,11 +26,21 @@ session_base = $(LAYOUT_ENV)
 session_strip = $(STRIP_ENV)
 common_base = $(FLOW_COMMON)
 common_strip = $(STRIP_COMMON)
+final_mask_base = $(MASK_base_BUILD)/final
+final_mask_strip = $(MASK_strip_BUILD)/final
+sram_views_mask_base = $(SRAM_VIEWS)
+sram_views_mask_strip = $(STRIP_VIEWS)
+session_mask_base = $(MASK_base_ENV)
+session_mask_strip = $(MASK_strip_ENV)
+common_mask_base = $(MASK_base_COMMON)
+common_mask_strip = $(MASK_strip_COMMON)
 
 # The final stage writes the SPEFs with the DEF, and the strip revision's
 # database too.
 $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef: $(FINAL)/$(TOP).def ;
 $(STRIP_FINAL)/$(TOP).odb $(STRIP_FINAL)/$(TOP)_ss.spef $(STRIP_FINAL)/$(TOP)_ff.spef: $(STRIP_FINAL)/$(TOP).def ;
+$(foreach revision,base strip,$(MASK_BUILD)/$(revision)/final/$(TOP).odb $(MASK_BUILD)/$(revision)/final/$(TOP)_ss.spef \
+	$(MASK_BUILD)/$(revision)/final/$(TOP)_ff.spef): %: $$(dir %)$(TOP).def ;
 
 # COPIES
 $(HANDOFF)/%/$(TOP).gds: $$(final_$$*)/$(TOP).gds
@@ -103,9 +115,9 @@ $$(HANDOFF)/$(1)/$$(TOP)_$$(library_corner_$(2)).lib: $$(STAMPS)/handoff_$(1)_$(
 	    (tail -20 $$(HANDOFF)/logs/$(1)_$(2).log; exit 1)
 endef
 
-$(foreach revision,base strip,$(eval $(call handoff_abstract,$(revision))))
-$(foreach revision,base strip,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(revision),$(mode)))))
-$(foreach revision,base strip,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(revision),$(corner)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_abstract,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(revision),$(mode)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(revision),$(corner)))))
 
 # VIEW CHECK
 # Every view must be there and not empty, and every timing model and the
@@ -129,4 +141,4 @@ handoff-$(1): $$(call handoff_views,$(1))
 	grep -q "lacks port chan_en\[0\]" $$(HANDOFF)/cases/$(1)_pin_removed.log
 endef
 
-$(foreach revision,base strip,$(eval $(call handoff_check,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check,$(revision))))

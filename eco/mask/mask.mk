@@ -42,6 +42,9 @@ $(MASK_NETLIST): $(STAMPS)/mask_synth.sha256 $(MASK_SRC)/design.json
 MASK_BASE_START ?= $(FINAL)/$(TOP).odb
 MASK_STRIP_START ?= $(STRIP_FINAL)/$(TOP).odb
 MASK_CHAINS ?= $(BUILD)/scan_chains.txt
+
+# The chain list is written with the stitched database.
+$(BUILD)/scan_chains.txt: $(BUILD)/4_stitch.odb ;
 MASK_REVISIONS := base strip
 MASK_SCRIPTS := eco/mask/cones.py eco/mask/changed.txt
 
