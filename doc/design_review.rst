@@ -174,3 +174,76 @@ Second review
        wait state, so it reads after the write has landed.
      - ``test=ahb``: back-to-back write and read of a register, a table entry
        and a gain entry with no idle cycle between them.
+
+Release 1.1 review
+------------------
+
+The channel mask of release 1.1 was reviewed from its plan before the change
+was made, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The first size estimate priced every new flop as a plain scan flop,
+       left out a hold multiplexer on each bit of the writable register and
+       staged a 36-bit write bus and a return path three times along the
+       edge. Recounted, the change takes 19,500 to 21,200 um2 against the
+       18,475 um2 that the strip revision has left under 48%.
+     - serious
+     - Registers are 16 bits wide, one for each output group. The writable
+       register loads through 12 new clock gates, the write reaches every
+       group after one stage, and reads share the 16-bit return path of the
+       gain reads. Area is recovered by sizing inside the ECO where needed.
+     - The ECO's report of added cell area by kind (``make mask-area-strip``)
+       and the utilization goal of ``quagga_lsc_strip_mask`` (at most 48%),
+       in the sign-off and in the own check ``make mask-strip-floorplan``.
+   * - DR-16
+     - New flops on the group clock gates use up the skew and hold margins:
+       a gate copy slows by 13 to 46 ps for each added flop, which takes the
+       strip revision past the 0.6 ns skew limit and turns a +0.044 ns hold
+       path negative.
+     - serious
+     - After ECO routing both revisions run the latency read and leaf-buffer
+       step and a hold repair, before fill and extraction.
+     - The own skew check at ss, tt and ff on both mask revisions
+       (``make mask-base-skew`` and ``make mask-strip-skew``), the
+       sign-off hold check at ff, and the buffers of these steps in the area
+       report.
+   * - DR-17
+     - The port flop was written with the writable mask, so a write landing
+       in the display window cut the on-time of the slot in progress.
+     - minor
+     - The port flop takes the active copy, which loads only in the last
+       blanking cycle.
+     - The chan_en check of every cycle and the on-time check of every slot
+       under the active mask, with a mask write landing in every cycle of two
+       slots and random writes through the long run
+       (``test=startup,mask,framing,stall,collision``).
+   * - DR-18
+     - With the write bus staged along the edge, CHAN_MASK5 landed one edge
+       before an active load and CHAN_MASK0 two edges after it, so two writes
+       issued together took effect in different slots.
+     - minor
+     - Every group's register takes a write on the same edge, two edges after
+       the data phase, and the specification gives the last cycle that
+       reaches the next slot.
+     - The mask sweeps of the long run: bursts of twelve back-to-back writes
+       land every register in every cycle from 1144 to cycle 1 of the next
+       slot, and each write is checked against the slot that the
+       specification gives.
+   * - DR-19
+     - 32-bit mask registers did not fit the released AHB paths: a write of
+       0xFFFF0000 would be lost and read back as zero.
+     - minor
+     - The registers are 16 bits wide with bits 31:16 reserved, like every
+       other register, and the AHB port group is untouched.
+     - ``test=ahb``: every mask register written and read back twice with all
+       32 write-data bits random, bits 31:16 read as 0 with 4 wait states,
+       and a read straight after a write with 5.
