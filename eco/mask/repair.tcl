@@ -71,13 +71,13 @@ proc center {inst} {
 }
 
 # MASK GATE CLOCKS
-# A new clock gate drives its 16 flops without a tree, and the smallest
-# gate put them 1.2 ns behind the mean latency. Each is sized up and taken
-# to the net of the core clock tree nearby whose arrival brings its flops
-# closest to the mean latency of the released flops. A net takes one new
-# gate at most: two gates 300 um off one clkbuf_4 made its whole branch
-# 0.44 ns later. Hung on the group's own gate net instead, the flops were
-# 1.1 ns early, and on the nearest leaf 0.4 ns late.
+# Each mask gate hangs on the clock net of its group's active gate, beside
+# it, so both gates see the same arrival. Below it the mask flops get the
+# buffer levels and cell types of the active gate's path to its leaf nearest
+# the mask flops, placed at the mask flops, so their latency follows the
+# active plane's. Hung on mid-level nets of the core tree up to 300 um off,
+# the gates loaded whole released branches (one 0.54 ns later), and hung on
+# the active gate's net with no buffers below, their flops were 1.1 ns early.
 proc clock_arrival {pin} {
     sta::with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
     set head "(core_clk ^) r "
@@ -87,75 +87,210 @@ proc clock_arrival {pin} {
     }
     expr {($early + $late) / 2}
 }
-set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gate_reach 300.0                    ;# um from the gate to its clock net
-set dbu [$block getDbUnitsPerMicron]
-set latencies [clock_latencies core_clk ss]
-set released_latencies {}
-dict for {pin latency} $latencies {
-    if {![dict exists $patch_cells [string map [list "\[" "\\\[" "\]" "\\\]"] [file dirname $pin]]]} {
-        lappend released_latencies $latency
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}$released_latencies] / [llength $released_latencies]}]
-set tree {}
-set work [list [[$block findBTerm core_clk] getNet]]
-while {[llength $work]} {
-    set work [lassign $work net]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        lappend tree [list {*}[center [$driver getInst]] $net $driver]
-    }
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal] || ![regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} continue
-        foreach output [[$load getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend work [$output getNet]
-            }
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
+    return NULL
 }
-set used {}
+
+# Paths from a gate's output to each leaf below it, as {x y masters}.
+proc leaf_paths {net masters} {
+    set found {}
+    set buffers {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} {
+            lappend buffers [$load getInst]
+        }
+    }
+    foreach buffer $buffers {
+        set path [list {*}$masters [[$buffer getMaster] getName]]
+        set below [leaf_paths [[output_of $buffer] getNet] $path]
+        if {[llength $below]} {
+            lappend found {*}$below
+        } else {
+            lappend found [list {*}[center $buffer] $path]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {![llength $values]} {
+        return nan
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc sink_pins {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+            lappend pins {*}[sink_pins [[output_of $inst] getNet]]
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$load getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set mask_gates {}
 foreach name [lsort [dict keys $patch_cells]] {
     set gate [$block findInst $name]
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
-    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
-    set clock_pin [$gate findITerm CLK]
-    set gate_arrival [clock_arrival [get_pins [$gate getName]/CLK]]
-    set flop_latencies {}
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![regexp {g_group\\\[(\d+)\\\]} $name -> group]} {
+        error "repair: $name belongs to no channel group"
+    }
+    set active [$block findInst "u_output.g_group\\\[$group\\\].u_gate.u_cell"]
+    if {$active eq "NULL"} {
+        error "repair: no active gate for $name"
+    }
+    $gate swapMaster [$active getMaster]
+
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set flop_pins {}
+    set x 0
+    set y 0
+    foreach load [$gate_net getITerms] {
         if {[$load isInputSignal]} {
-            lappend flop_latencies [clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+            lappend flop_pins $load
+            lassign [center [$load getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
         }
     }
-    set insertion [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies] - $gate_arrival}]
-    set target [expr {$mean - $insertion}]
-    lassign [center $gate] x y
-    set best [$clock_pin getNet]
-    set best_error [expr {abs($gate_arrival - $target)}]
-    foreach entry $tree {
-        lassign $entry net_x net_y net driver
-        if {abs($net_x - $x) + abs($net_y - $y) > $gate_reach * $dbu || [dict exists $used [$net getName]]} continue
-        set net_arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-        if {$net_arrival ne "" && abs($net_arrival - $target) < $best_error} {
-            set best $net
-            set best_error [expr {abs($net_arrival - $target)}]
+    set x [expr {$x / [llength $flop_pins]}]
+    set y [expr {$y / [llength $flop_pins]}]
+
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set clock_net [[$active findITerm CLK] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $clock_net
+    foreach changed_net [list $old $clock_net] {
+        if {$changed_net ne "NULL" && [$changed_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed_net getWire]
         }
     }
-    dict set used [$best getName] 1
-    if {$best ne [$clock_pin getNet]} {
-        set old [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $best
-        foreach changed_net [list $old $best] {
-            if {[$changed_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed_net getWire]
+    lassign [$active getLocation] active_x active_y
+    $gate setLocation [expr {$active_x + [[$active getMaster] getWidth]}] $active_y
+
+    set paths [leaf_paths [[$active findITerm GCLK] getNet] {}]
+    set best {}
+    set best_distance inf
+    foreach path $paths {
+        lassign $path path_x path_y masters
+        set distance [expr {abs($path_x - $x) + abs($path_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $masters
+            set best_distance $distance
+        }
+    }
+    foreach load $flop_pins {
+        $load disconnect
+    }
+    set net $gate_net
+    set level 0
+    foreach master_name $best {
+        set buffer_name clock_mask_${group}_$level
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $buffer_name]
+        set buffer_net [odb::dbNet_create $block $buffer_name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $buffer
+        }
+        set net $buffer_net
+        incr level
+    }
+    foreach load $flop_pins {
+        $load connect $net
+    }
+    set active_insertion [expr {[mean_arrival [sink_pins [[$active findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$active getName]/CLK]]}]
+    dict set mask_gates $gate [list $active_insertion $net]
+    puts [format "repair: %s on %s beside the active gate, %d flops below %s, active plane %.3f ns below its gate" \
+        $name [$clock_net getName] [llength $flop_pins] [join [lmap master $best { string map {sky130_fd_sc_hd__ {}} $master }] " and "] \
+        $active_insertion]
+}
+
+# The copied levels drive one buffer each where the active gate's drive a
+# whole row of leaves, and the extracted route put the mask flops 0.06 to
+# 0.65 ns ahead of their active plane. The gap is closed with buffers at
+# the top of the mask tree, the size taken at each step being the one that
+# brings the estimated insertion delay closest to the active plane's.
+set insertion_tolerance 0.03            ;# ns
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+proc mask_insertion {gate} {
+    estimate_parasitics -placement
+    expr {[mean_arrival [sink_pins [[$gate findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$gate getName]/CLK]]}
+}
+dict for {gate entry} $mask_gates {
+    lassign $entry target leaf_net
+    regexp {g_group\\\[(\d+)\\\]} [$gate getName] -> group
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set insertion [mask_insertion $gate]
+    set first $insertion
+    set level 0
+    while {$target - $insertion > $insertion_tolerance && $level < 4} {
+        set top [lindex [lmap load [$gate_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }] 0]
+        lassign [center [$top getInst]] x y
+        set buffer_name clock_mask_${group}_delay_$level
+        set best {}
+        set best_error [expr {abs($target - $insertion)}]
+        foreach master_name $delay_cells {
+            set master [[ord::get_db] findMaster $master_name]
+            set buffer [odb::dbInst_create $block $master $buffer_name]
+            set buffer_net [odb::dbNet_create $block $buffer_name]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            $top disconnect
+            $top connect $buffer_net
+            [$buffer findITerm A] connect $gate_net
+            [$buffer findITerm X] connect $buffer_net
+            set trial [mask_insertion $gate]
+            $top disconnect
+            $top connect $gate_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            if {abs($target - $trial) < $best_error} {
+                set best $master
+                set best_error [expr {abs($target - $trial)}]
             }
         }
+        if {$best eq ""} break
+        set buffer [odb::dbInst_create $block $best $buffer_name]
+        set buffer_net [odb::dbNet_create $block $buffer_name]
+        $buffer setLocation [expr {$x - [$best getWidth] / 2}] [expr {$y - [$best getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $buffer
+        }
+        $top disconnect
+        $top connect $buffer_net
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $buffer_net
+        set insertion [mask_insertion $gate]
+        incr level
     }
-    puts [format "repair: %s on %s, insertion %.3f ns, clock arrival %.3f for %.3f" [$gate getName] [$best getName] \
-        $insertion [clock_arrival [get_pins [$gate getName]/CLK]] $target]
+    puts [format "repair: %s insertion %.3f ns with the copied levels, %.3f with %d more, %.3f in the active plane" \
+        [$gate getName] $first $insertion $level $target]
 }
+read_parasitics
 
 # RELEASED NETS AND CELLS
 # Repair is kept to the patch: the released cells and the released nets

@@ -30,6 +30,44 @@ set latest [tcl::mathfunc::max {*}$values]
 set earliest [tcl::mathfunc::min {*}$values]
 puts [format "skew: %d flops, latency %.3f to %.3f ns, skew %.3f" [llength $values] $earliest $latest [expr {$latest - $earliest}]]
 
+# MASK FLOPS AGAINST THE ACTIVE PLANE
+proc sink_names {net} {
+    set names {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend names {*}[sink_names [$output getNet]]
+                }
+            }
+        } else {
+            lappend names "[string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]"
+        }
+    }
+    return $names
+}
+proc spread {latencies pins} {
+    set values {}
+    foreach pin $pins {
+        if {[dict exists $latencies $pin]} {
+            lappend values [dict get $latencies $pin]
+        }
+    }
+    if {![llength $values]} {
+        return "no flops"
+    }
+    format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+for {set group 0} {$group < 12} {incr group} {
+    set active [$block findInst "u_output.g_group\\\[$group\\\].u_gate.u_cell"]
+    set mask [$block findInst "u_output.g_group\\\[$group\\\].u_mask_gate.u_cell"]
+    if {$active eq "NULL" || $mask eq "NULL"} continue
+    puts "skew: group $group mask flops [spread $latencies [sink_names [[$mask findITerm GCLK] getNet]]],\
+        active plane [spread $latencies [sink_names [[$active findITerm GCLK] getNet]]]"
+}
+
 # EARLY FLOPS
 # Flops more than the aim ahead of the latest get a clock buffer of their
 # own on their leaf net. One buffer adds more than the largest shortfall,
