@@ -10,4 +10,5 @@ save_stage 6_fill
 
 # TIMING ON EXTRACTED WIRES
 extract_corners 6_fill
+read_constraints
 report_stage 6_fill

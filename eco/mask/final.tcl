@@ -15,4 +15,5 @@ check_placement
 check_antennas
 report_design_area
 extract_corners final/$top
+read_constraints
 report_stage final

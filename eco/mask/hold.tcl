@@ -5,8 +5,11 @@ set block [ord::get_db_block]
 
 # VIOLATIONS
 # New flops on gated leaf nets and the leaf buffers move clock edges, so
-# hold is judged again on extracted parasitics.
+# hold is judged again on extracted parasitics. The constraints are read
+# again on them, so that the port budgets count from the register that is
+# nearest the mean arrival on these parasitics.
 extract_corners 5_hold_before
+read_constraints
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]

@@ -35,6 +35,10 @@ close $in
 # register driving 0.55 pF across the die.
 # Clock nets keep theirs all the same: estimates of the routed tree put
 # the mean latency, from which the port budgets count, 0.12 ns late.
+# The constraints are read again on these parasitics. The port budgets
+# count from the register nearest the mean clock arrival, chosen as the
+# constraints are read, and one chosen without parasitics arrived 0.21 ns
+# late after routing and showed an AHB input path 0.19 ns short.
 set released_dir [file dirname $::env(MASK_START)]
 set out [open $build_dir/changed_data_nets.txt w]
 dict for {name -} $changed_nets {
@@ -62,6 +66,7 @@ proc read_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner ss $build_dir/released_ss.spef
     read_spef -corner ff $build_dir/released_ff.spef
+    read_constraints
 }
 read_parasitics
 
@@ -325,6 +330,38 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# FLOP DRIVE
+# The patch's flops come at the smallest size, and 420 of the repeaters
+# that repair added sat on their outputs, mostly on the mask flops' nets
+# to the read-back logic. A flop one size up costs 1.25 um2 against 3.75
+# to 11 for a buffer, so a patch flop that breaks a slew or load limit is
+# sized up first, and repair buffers what is left.
+proc limit_drivers {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        if {![llength $pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    dict keys $drivers
+}
+set flops_sized 0
+foreach round {1 2} {
+    foreach name [limit_drivers] {
+        set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        if {$inst eq "NULL" || ![dict exists $patch_cells [$inst getName]]} continue
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(.*__s?df[a-z]+_)([12])$} $master_name -> stem size]} continue
+        $inst swapMaster [[ord::get_db] findMaster $stem[expr {$size * 2}]]
+        incr flops_sized
+    }
+}
+puts "repair: $flops_sized patch flop sizes raised for slew and load"
 
 # ELECTRICAL AND SETUP REPAIR
 # Routes came out longer than the estimates, and 11 pins broke the slew

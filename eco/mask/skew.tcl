@@ -165,4 +165,5 @@ check_placement
 save_stage 4_skew
 
 extract_corners 4_skew
+read_constraints
 report_stage 4_skew
