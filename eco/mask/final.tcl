@@ -10,6 +10,25 @@ write_db $final_dir/$top.odb
 write_def $final_dir/$top.def
 write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $final_dir/$top.v
 
+# CHANGED RELEASED CELLS
+# The sign-off's frozen except list is written from this list of released
+# cells that the ECO removed or sized, one name a line.
+set changed {}
+foreach list_file [list $build_dir/swept_cells.txt $build_dir/resized_cells.txt] {
+    set in [open $list_file]
+    foreach name [split [read $in] \n] {
+        if {$name ne ""} {
+            dict set changed [string map {\\ {}} $name] 1
+        }
+    }
+    close $in
+}
+set out [open $build_dir/removed_cells.txt w]
+foreach name [lsort [dict keys $changed]] {
+    puts $out $name
+}
+close $out
+
 # FINAL CHECKS
 check_placement
 check_antennas

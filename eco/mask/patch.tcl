@@ -668,7 +668,7 @@ puts "patch: [dict size $touched] nets changed, $destroyed wires destroyed"
 global_route -end_incremental
 
 # CELLS ADDED AND REMOVED
-set out [open $build_dir/removed_cells.txt w]
+set out [open $build_dir/swept_cells.txt w]
 foreach name [lsort $removed] {
     puts $out $name
 }

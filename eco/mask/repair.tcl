@@ -439,6 +439,55 @@ for {set round 0} {$round < $straighten_rounds} {incr round} {
 set recovery_margin 0.5                 ;# ns of setup kept at ss
 repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
 
+# RELEASED CELL SIZES
+# The patch's cells are nearly all at their smallest, and the strip
+# revision still lacked 1,700 um2 for a margin of 0.02% under its 48%.
+# Released data cells with slack to spare are sized down where they stand:
+# their nets stay held, so no buffer joins them, clock and delay cells keep
+# their sizes, and a cell that comes out wider goes back, since no released
+# cell may move.
+# Cells on paths within a nanosecond of failing keep their sizes too: with
+# them in, the 3 ps left on the AHB ready path went, and the whole
+# recovery was taken back.
+set released_recovery 50                ;# percent of the paths with slack
+set near_slack 1.0                      ;# ns at ss
+set near {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $near_slack] {
+    foreach pin [[$path_end path] pins] {
+        if {![get_property $pin is_port]} {
+            dict set near [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+}
+set released_sizes {}
+foreach inst $held_cells {
+    set master_name [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isBlock]} continue
+    if {[dict exists $near [string map {\\ {}} [$inst getName]]]} continue
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf|dlygate|sdlclkp|dlclkp|fill|tap|decap|diode|conb)} $master_name]} continue
+    dict set released_sizes $inst [$inst getMaster]
+    $inst setDoNotTouch 0
+}
+repair_timing -recover_power $released_recovery -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
+set resized {}
+dict for {inst master} $released_sizes {
+    if {[$inst getMaster] eq $master} continue
+    if {[[$inst getMaster] getWidth] > [$master getWidth]} {
+        $inst swapMaster $master
+        continue
+    }
+    lappend resized [$inst getName]
+}
+dict for {inst master} $released_sizes {
+    $inst setDoNotTouch 1
+}
+set out [open $build_dir/resized_cells.txt w]
+foreach name [lsort $resized] {
+    puts $out $name
+}
+close $out
+puts "repair: [llength $resized] released cells sized down in place"
+
 # RELEASED PLACEMENT
 # Repair with cell moves shifted a few released cells by a site or two in
 # a trial (a hold buffer and seven plane flops). Moves are off now, and any
