@@ -448,27 +448,41 @@ repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_cell_moves
 # cell may move.
 # Cells on paths within a nanosecond of failing keep their sizes too: with
 # them in, the 3 ps left on the AHB ready path went, and the whole
-# recovery was taken back.
+# recovery was taken back. A revision under the utilization aim (the base,
+# at 46.2%) keeps its released cells as they are.
+set utilization_aim 47.98               ;# percent of the core
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *fill* [$master getName]]} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+puts [format "repair: utilization %.3f%% before sizing, aim %.2f%%" $utilization $utilization_aim]
 set released_recovery 50                ;# percent of the paths with slack
 set near_slack 1.0                      ;# ns at ss
 set near {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $near_slack] {
-    foreach pin [[$path_end path] pins] {
-        if {![get_property $pin is_port]} {
-            dict set near [get_full_name [get_cells -of_objects $pin]] 1
+set released_sizes {}
+if {$utilization > $utilization_aim} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $near_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {![get_property $pin is_port]} {
+                dict set near [get_full_name [get_cells -of_objects $pin]] 1
+            }
         }
     }
+    foreach inst $held_cells {
+        set master_name [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "FIRM" || [$inst isBlock]} continue
+        if {[dict exists $near [string map {\\ {}} [$inst getName]]]} continue
+        if {[regexp {__(clkbuf|clkinv|clkdlybuf|dlygate|sdlclkp|dlclkp|fill|tap|decap|diode|conb)} $master_name]} continue
+        dict set released_sizes $inst [$inst getMaster]
+        $inst setDoNotTouch 0
+    }
+    repair_timing -recover_power $released_recovery -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
 }
-set released_sizes {}
-foreach inst $held_cells {
-    set master_name [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isBlock]} continue
-    if {[dict exists $near [string map {\\ {}} [$inst getName]]]} continue
-    if {[regexp {__(clkbuf|clkinv|clkdlybuf|dlygate|sdlclkp|dlclkp|fill|tap|decap|diode|conb)} $master_name]} continue
-    dict set released_sizes $inst [$inst getMaster]
-    $inst setDoNotTouch 0
-}
-repair_timing -recover_power $released_recovery -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
 set resized {}
 dict for {inst master} $released_sizes {
     if {[$inst getMaster] eq $master} continue
