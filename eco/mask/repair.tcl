@@ -35,6 +35,10 @@ close $in
 # register driving 0.55 pF across the die.
 # Clock nets keep theirs all the same: estimates of the routed tree put
 # the mean latency, from which the port budgets count, 0.12 ns late.
+# The constraints are read again on these parasitics. The port budgets
+# count from the register nearest the mean clock arrival, chosen as the
+# constraints are read, and one chosen without parasitics arrived 0.21 ns
+# late after routing and showed an AHB input path 0.19 ns short.
 set released_dir [file dirname $::env(MASK_START)]
 set out [open $build_dir/changed_data_nets.txt w]
 dict for {name -} $changed_nets {
@@ -62,6 +66,7 @@ proc read_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner ss $build_dir/released_ss.spef
     read_spef -corner ff $build_dir/released_ff.spef
+    read_constraints
 }
 read_parasitics
 
@@ -71,13 +76,13 @@ proc center {inst} {
 }
 
 # MASK GATE CLOCKS
-# A new clock gate drives its 16 flops without a tree, and the smallest
-# gate put them 1.2 ns behind the mean latency. Each is sized up and taken
-# to the net of the core clock tree nearby whose arrival brings its flops
-# closest to the mean latency of the released flops. A net takes one new
-# gate at most: two gates 300 um off one clkbuf_4 made its whole branch
-# 0.44 ns later. Hung on the group's own gate net instead, the flops were
-# 1.1 ns early, and on the nearest leaf 0.4 ns late.
+# Each mask gate hangs on the clock net of its group's active gate, beside
+# it, so both gates see the same arrival. Below it the mask flops get the
+# buffer levels and cell types of the active gate's path to its leaf nearest
+# the mask flops, placed at the mask flops, so their latency follows the
+# active plane's. Hung on mid-level nets of the core tree up to 300 um off,
+# the gates loaded whole released branches (one 0.54 ns later), and hung on
+# the active gate's net with no buffers below, their flops were 1.1 ns early.
 proc clock_arrival {pin} {
     sta::with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
     set head "(core_clk ^) r "
@@ -87,75 +92,210 @@ proc clock_arrival {pin} {
     }
     expr {($early + $late) / 2}
 }
-set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gate_reach 300.0                    ;# um from the gate to its clock net
-set dbu [$block getDbUnitsPerMicron]
-set latencies [clock_latencies core_clk ss]
-set released_latencies {}
-dict for {pin latency} $latencies {
-    if {![dict exists $patch_cells [string map [list "\[" "\\\[" "\]" "\\\]"] [file dirname $pin]]]} {
-        lappend released_latencies $latency
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}$released_latencies] / [llength $released_latencies]}]
-set tree {}
-set work [list [[$block findBTerm core_clk] getNet]]
-while {[llength $work]} {
-    set work [lassign $work net]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        lappend tree [list {*}[center [$driver getInst]] $net $driver]
-    }
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal] || ![regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} continue
-        foreach output [[$load getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend work [$output getNet]
-            }
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
+    return NULL
 }
-set used {}
+
+# Paths from a gate's output to each leaf below it, as {x y masters}.
+proc leaf_paths {net masters} {
+    set found {}
+    set buffers {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} {
+            lappend buffers [$load getInst]
+        }
+    }
+    foreach buffer $buffers {
+        set path [list {*}$masters [[$buffer getMaster] getName]]
+        set below [leaf_paths [[output_of $buffer] getNet] $path]
+        if {[llength $below]} {
+            lappend found {*}$below
+        } else {
+            lappend found [list {*}[center $buffer] $path]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {![llength $values]} {
+        return nan
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc sink_pins {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+            lappend pins {*}[sink_pins [[output_of $inst] getNet]]
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$load getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set mask_gates {}
 foreach name [lsort [dict keys $patch_cells]] {
     set gate [$block findInst $name]
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
-    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
-    set clock_pin [$gate findITerm CLK]
-    set gate_arrival [clock_arrival [get_pins [$gate getName]/CLK]]
-    set flop_latencies {}
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![regexp {g_group\\\[(\d+)\\\]} $name -> group]} {
+        error "repair: $name belongs to no channel group"
+    }
+    set active [$block findInst "u_output.g_group\\\[$group\\\].u_gate.u_cell"]
+    if {$active eq "NULL"} {
+        error "repair: no active gate for $name"
+    }
+    $gate swapMaster [$active getMaster]
+
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set flop_pins {}
+    set x 0
+    set y 0
+    foreach load [$gate_net getITerms] {
         if {[$load isInputSignal]} {
-            lappend flop_latencies [clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+            lappend flop_pins $load
+            lassign [center [$load getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
         }
     }
-    set insertion [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies] - $gate_arrival}]
-    set target [expr {$mean - $insertion}]
-    lassign [center $gate] x y
-    set best [$clock_pin getNet]
-    set best_error [expr {abs($gate_arrival - $target)}]
-    foreach entry $tree {
-        lassign $entry net_x net_y net driver
-        if {abs($net_x - $x) + abs($net_y - $y) > $gate_reach * $dbu || [dict exists $used [$net getName]]} continue
-        set net_arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-        if {$net_arrival ne "" && abs($net_arrival - $target) < $best_error} {
-            set best $net
-            set best_error [expr {abs($net_arrival - $target)}]
+    set x [expr {$x / [llength $flop_pins]}]
+    set y [expr {$y / [llength $flop_pins]}]
+
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set clock_net [[$active findITerm CLK] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $clock_net
+    foreach changed_net [list $old $clock_net] {
+        if {$changed_net ne "NULL" && [$changed_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed_net getWire]
         }
     }
-    dict set used [$best getName] 1
-    if {$best ne [$clock_pin getNet]} {
-        set old [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $best
-        foreach changed_net [list $old $best] {
-            if {[$changed_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed_net getWire]
+    lassign [$active getLocation] active_x active_y
+    $gate setLocation [expr {$active_x + [[$active getMaster] getWidth]}] $active_y
+
+    set paths [leaf_paths [[$active findITerm GCLK] getNet] {}]
+    set best {}
+    set best_distance inf
+    foreach path $paths {
+        lassign $path path_x path_y masters
+        set distance [expr {abs($path_x - $x) + abs($path_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $masters
+            set best_distance $distance
+        }
+    }
+    foreach load $flop_pins {
+        $load disconnect
+    }
+    set net $gate_net
+    set level 0
+    foreach master_name $best {
+        set buffer_name clock_mask_${group}_$level
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $buffer_name]
+        set buffer_net [odb::dbNet_create $block $buffer_name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $buffer
+        }
+        set net $buffer_net
+        incr level
+    }
+    foreach load $flop_pins {
+        $load connect $net
+    }
+    set active_insertion [expr {[mean_arrival [sink_pins [[$active findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$active getName]/CLK]]}]
+    dict set mask_gates $gate [list $active_insertion $net]
+    puts [format "repair: %s on %s beside the active gate, %d flops below %s, active plane %.3f ns below its gate" \
+        $name [$clock_net getName] [llength $flop_pins] [join [lmap master $best { string map {sky130_fd_sc_hd__ {}} $master }] " and "] \
+        $active_insertion]
+}
+
+# The copied levels drive one buffer each where the active gate's drive a
+# whole row of leaves, and the extracted route put the mask flops 0.06 to
+# 0.65 ns ahead of their active plane. The gap is closed with buffers at
+# the top of the mask tree, the size taken at each step being the one that
+# brings the estimated insertion delay closest to the active plane's.
+set insertion_tolerance 0.03            ;# ns
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+proc mask_insertion {gate} {
+    estimate_parasitics -placement
+    expr {[mean_arrival [sink_pins [[$gate findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$gate getName]/CLK]]}
+}
+dict for {gate entry} $mask_gates {
+    lassign $entry target leaf_net
+    regexp {g_group\\\[(\d+)\\\]} [$gate getName] -> group
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set insertion [mask_insertion $gate]
+    set first $insertion
+    set level 0
+    while {$target - $insertion > $insertion_tolerance && $level < 4} {
+        set top [lindex [lmap load [$gate_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }] 0]
+        lassign [center [$top getInst]] x y
+        set buffer_name clock_mask_${group}_delay_$level
+        set best {}
+        set best_error [expr {abs($target - $insertion)}]
+        foreach master_name $delay_cells {
+            set master [[ord::get_db] findMaster $master_name]
+            set buffer [odb::dbInst_create $block $master $buffer_name]
+            set buffer_net [odb::dbNet_create $block $buffer_name]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            $top disconnect
+            $top connect $buffer_net
+            [$buffer findITerm A] connect $gate_net
+            [$buffer findITerm X] connect $buffer_net
+            set trial [mask_insertion $gate]
+            $top disconnect
+            $top connect $gate_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            if {abs($target - $trial) < $best_error} {
+                set best $master
+                set best_error [expr {abs($target - $trial)}]
             }
         }
+        if {$best eq ""} break
+        set buffer [odb::dbInst_create $block $best $buffer_name]
+        set buffer_net [odb::dbNet_create $block $buffer_name]
+        $buffer setLocation [expr {$x - [$best getWidth] / 2}] [expr {$y - [$best getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $buffer
+        }
+        $top disconnect
+        $top connect $buffer_net
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $buffer_net
+        set insertion [mask_insertion $gate]
+        incr level
     }
-    puts [format "repair: %s on %s, insertion %.3f ns, clock arrival %.3f for %.3f" [$gate getName] [$best getName] \
-        $insertion [clock_arrival [get_pins [$gate getName]/CLK]] $target]
+    puts [format "repair: %s insertion %.3f ns with the copied levels, %.3f with %d more, %.3f in the active plane" \
+        [$gate getName] $first $insertion $level $target]
 }
+read_parasitics
 
 # RELEASED NETS AND CELLS
 # Repair is kept to the patch: the released cells and the released nets
@@ -190,6 +330,38 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# FLOP DRIVE
+# The patch's flops come at the smallest size, and 420 of the repeaters
+# that repair added sat on their outputs, mostly on the mask flops' nets
+# to the read-back logic. A flop one size up costs 1.25 um2 against 3.75
+# to 11 for a buffer, so a patch flop that breaks a slew or load limit is
+# sized up first, and repair buffers what is left.
+proc limit_drivers {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        if {![llength $pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    dict keys $drivers
+}
+set flops_sized 0
+foreach round {1 2} {
+    foreach name [limit_drivers] {
+        set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        if {$inst eq "NULL" || ![dict exists $patch_cells [$inst getName]]} continue
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(.*__s?df[a-z]+_)([12])$} $master_name -> stem size]} continue
+        $inst swapMaster [[ord::get_db] findMaster $stem[expr {$size * 2}]]
+        incr flops_sized
+    }
+}
+puts "repair: $flops_sized patch flop sizes raised for slew and load"
 
 # ELECTRICAL AND SETUP REPAIR
 # Routes came out longer than the estimates, and 11 pins broke the slew
@@ -266,6 +438,69 @@ for {set round 0} {$round < $straighten_rounds} {incr round} {
 # that routing will take.
 set recovery_margin 0.5                 ;# ns of setup kept at ss
 repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
+
+# RELEASED CELL SIZES
+# The patch's cells are nearly all at their smallest, and the strip
+# revision still lacked 1,700 um2 for a margin of 0.02% under its 48%.
+# Released data cells with slack to spare are sized down where they stand:
+# their nets stay held, so no buffer joins them, clock and delay cells keep
+# their sizes, and a cell that comes out wider goes back, since no released
+# cell may move.
+# Cells on paths within a nanosecond of failing keep their sizes too: with
+# them in, the 3 ps left on the AHB ready path went, and the whole
+# recovery was taken back. A revision under the utilization aim (the base,
+# at 46.2%) keeps its released cells as they are.
+set utilization_aim 47.98               ;# percent of the core
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *fill* [$master getName]]} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+puts [format "repair: utilization %.3f%% before sizing, aim %.2f%%" $utilization $utilization_aim]
+set released_recovery 50                ;# percent of the paths with slack
+set near_slack 1.0                      ;# ns at ss
+set near {}
+set released_sizes {}
+if {$utilization > $utilization_aim} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $near_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {![get_property $pin is_port]} {
+                dict set near [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+    foreach inst $held_cells {
+        set master_name [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "FIRM" || [$inst isBlock]} continue
+        if {[dict exists $near [string map {\\ {}} [$inst getName]]]} continue
+        if {[regexp {__(clkbuf|clkinv|clkdlybuf|dlygate|sdlclkp|dlclkp|fill|tap|decap|diode|conb)} $master_name]} continue
+        dict set released_sizes $inst [$inst getMaster]
+        $inst setDoNotTouch 0
+    }
+    repair_timing -recover_power $released_recovery -setup_margin $recovery_margin -skip_cell_moves -skip_placing_again
+}
+set resized {}
+dict for {inst master} $released_sizes {
+    if {[$inst getMaster] eq $master} continue
+    if {[[$inst getMaster] getWidth] > [$master getWidth]} {
+        $inst swapMaster $master
+        continue
+    }
+    lappend resized [$inst getName]
+}
+dict for {inst master} $released_sizes {
+    $inst setDoNotTouch 1
+}
+set out [open $build_dir/resized_cells.txt w]
+foreach name [lsort $resized] {
+    puts $out $name
+}
+close $out
+puts "repair: [llength $resized] released cells sized down in place"
 
 # RELEASED PLACEMENT
 # Repair with cell moves shifted a few released cells by a site or two in
