@@ -14,7 +14,11 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "hold: setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" $setup_slack $hold_slack $electrical]
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
+# The AHB ready path lost 10 to 20 ps to its routes and missed setup at
+# sign-off by 0.4 ps, so setup is mended to a small margin on these
+# parasitics.
+set setup_margin 0.03                   ;# ns at ss
+if {$setup_slack >= $setup_margin && $hold_slack >= $eco_hold_margin && $electrical == 0} {
     puts "hold: nothing to mend"
     save_stage 5_hold
     exit
@@ -62,8 +66,8 @@ set electrical_margin 10                ;# percent, for the nets routed again
 if {$electrical > 0} {
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
-if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_placing_again
+if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -skip_placing_again
 }
 if {$hold_slack < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again

@@ -206,7 +206,8 @@ foreach edit $edits {
 # CONNECTIONS
 # A port read by the old cones through an input buffer is read at the
 # buffer's output, where the old cones read it. Hold repair made some of
-# those buffers delay cells.
+# those buffers delay cells, and repair in the strip revision made one a
+# bufbuf_8 (ahb_haddr[3], which the sign-off then found meeting logic).
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -217,7 +218,7 @@ proc port_net {name} {
         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
-        if {![regexp {__(buf|clkbuf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} break
+        if {![regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} break
         set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
         if {[$output getNet] eq "NULL"} break
         set net [$output getNet]

@@ -210,9 +210,8 @@ foreach name [lsort [dict keys $patch_cells]] {
     set net $gate_net
     set level 0
     foreach master_name $best {
-        set buffer_name clock_mask_${group}_$level
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $buffer_name]
-        set buffer_net [odb::dbNet_create $block $buffer_name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_mask_${group}_$level]
+        set buffer_net [odb::dbNet_create $block mask_clock_${group}_$level]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $buffer_net
         $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
@@ -255,12 +254,13 @@ dict for {gate entry} $mask_gates {
         set top [lindex [lmap load [$gate_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }] 0]
         lassign [center [$top getInst]] x y
         set buffer_name clock_mask_${group}_delay_$level
+        set net_name mask_clock_${group}_delay_$level
         set best {}
         set best_error [expr {abs($target - $insertion)}]
         foreach master_name $delay_cells {
             set master [[ord::get_db] findMaster $master_name]
             set buffer [odb::dbInst_create $block $master $buffer_name]
-            set buffer_net [odb::dbNet_create $block $buffer_name]
+            set buffer_net [odb::dbNet_create $block $net_name]
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $buffer setPlacementStatus PLACED
             $top disconnect
@@ -279,7 +279,7 @@ dict for {gate entry} $mask_gates {
         }
         if {$best eq ""} break
         set buffer [odb::dbInst_create $block $best $buffer_name]
-        set buffer_net [odb::dbNet_create $block $buffer_name]
+        set buffer_net [odb::dbNet_create $block $net_name]
         $buffer setLocation [expr {$x - [$best getWidth] / 2}] [expr {$y - [$best getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         if {[$gate getGroup] ne "NULL"} {
