@@ -12,9 +12,11 @@ write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $final_dir/$top.v
 
 # CHANGED RELEASED CELLS
 # The sign-off's frozen except list is written from this list of released
-# cells that the ECO removed or sized, one name a line.
+# cells that the ECO removed, one name a line. Cells sized in place are no
+# change of placement, and the sign-off refuses except names that match
+# none, so they stay in resized_cells.txt.
 set changed {}
-foreach list_file [list $build_dir/swept_cells.txt $build_dir/resized_cells.txt] {
+foreach list_file [list $build_dir/swept_cells.txt] {
     set in [open $list_file]
     foreach name [split [read $in] \n] {
         if {$name ne ""} {
