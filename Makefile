@@ -228,19 +228,19 @@ check-scan: $(FINAL)/$(TOP).v
 # SIGN-OFF
 # Builds release 1.0's two revisions and the two mask revisions of release
 # 1.1 up to their GDS, then runs the four sign-offs and the project's own
-# checks side by side. Every step runs, and the target fails if any of them
-# failed. The sign-off command stays off the line of the recursive make, so
-# that make -n does not start it. SIGNOFF_FLAGS=--record writes the runs'
-# figures to runs/signoff.csv.
+# checks, two at a time, since one sign-off takes up to 15 GB. Every step
+# runs, and the target fails if any of them failed. The sign-off command
+# stays off the line of the recursive make, so that make -n does not start
+# it. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 7
 SIGNOFF_JOBS = -j $(SIGNOFF_CORES)
-SIGNOFF_TARGETS := base-signoff strip-signoff mask-base-signoff mask-strip-signoff mask-four-state
+SIGNOFF_TARGETS := mask-base-signoff mask-strip-signoff base-signoff strip-signoff mask-four-state
 
 signoff:
 	$(MAKE) --no-print-directory gds strip
 	$(MAKE) --no-print-directory -j 2 mask-base mask-strip
-	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_TARGETS)) --output-sync=target $(SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_TARGETS)
 
 base-signoff: gds
 	@failed=0; \
