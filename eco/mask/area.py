@@ -54,7 +54,7 @@ def kind(name, master):
         return "clock gates"
     if re.search(r"__s?df", master):
         return "flops"
-    if name.startswith(("clock_skew", "clock_mask")):
+    if name.startswith(("clock_skew", "clock_mask", "clock_copy")):
         return "clock buffers"
     if name.startswith("hold") or re.search(r"__(dlygate|clkdlybuf)", master):
         return "hold buffers"

@@ -96,6 +96,24 @@ foreach line [split [read $in] \n] {
 }
 close $in
 
+# ACTIVE COPY GATES
+# The active copies of the mask load with the active plane, so the netlist
+# clocks them from the group's active gate. Each group's copies get a copy
+# of that gate of their own, as the tree builder clones gates: on the
+# active gate's leaves, two of them and their wire took released leaves to
+# 171 ps of clock slew at tt against the 150 ps limit.
+set copy_gates {}
+set edits [lmap edit $edits {
+    if {[lindex $edit 0] eq "clock" && [lindex $edit 3] eq "gated"} {
+        set source [lindex $edit 4]
+        set copy clone_mask_[string map {. _ [ _ ] _} $source]
+        dict set copy_gates $copy $source
+        lset edit 3 new
+        lset edit 4 $copy
+    }
+    set edit
+}]
+
 # OLD CONES
 # The changed registers let go of their data cones, and every gate left
 # without a reader goes, back to the registers, ports and macros. Input
@@ -269,6 +287,16 @@ foreach edit $edits {
         }
     }
 }
+dict for {copy source} $copy_gates {
+    set active [find_inst $source]
+    set inst [odb::dbInst_create $block [$active getMaster] $copy]
+    dict set created [$inst getName] $inst
+    lappend new_gates $inst
+    foreach pin {CLK GATE SCE} {
+        attach [$inst findITerm $pin] [[$active findITerm $pin] getNet]
+    }
+    [$inst findITerm GCLK] connect [odb::dbNet_create $block ${copy}_clock]
+}
 puts "patch: [dict size $created] cells added, [llength $new_flops] flops and [llength $new_gates] clock gates"
 
 # PLACEMENT
@@ -360,7 +388,7 @@ set fenced 0
 foreach inst $new_insts {
     lassign [dict get $position $inst] x y
     set index -1
-    if {![regexp {^u_output\.g_group\\\[(\d+)\\\]\.} [$inst getName] -> index]} {
+    if {![regexp {^(?:u_output\.g_group\\\[|clone_mask_u_output_g_group_)(\d+)} [$inst getName] -> index]} {
         dict for {fence entry} $fences {
             lassign $entry group x_low y_low x_high y_high
             if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
@@ -412,6 +440,7 @@ proc buffer_tree {net} {
 set trees {}
 set moved_loads 0
 foreach inst $new_insts {
+    if {[dict exists $copy_gates [$inst getName]]} continue
     lassign [center $inst] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

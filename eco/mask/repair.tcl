@@ -83,6 +83,8 @@ proc center {inst} {
 # active plane's. Hung on mid-level nets of the core tree up to 300 um off,
 # the gates loaded whole released branches (one 0.54 ns later), and hung on
 # the active gate's net with no buffers below, their flops were 1.1 ns early.
+# The copies of the active gates that clock the active copies of the mask
+# are hung the same way, on the other side of the active gate.
 proc clock_arrival {pin} {
     sta::with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
     set head "(core_clk ^) r "
@@ -156,9 +158,10 @@ set mask_gates {}
 foreach name [lsort [dict keys $patch_cells]] {
     set gate [$block findInst $name]
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
-    if {![regexp {g_group\\\[(\d+)\\\]} $name -> group]} {
+    if {![regexp {g_group(?:\\\[|_)(\d+)} $name -> group]} {
         error "repair: $name belongs to no channel group"
     }
+    set tag [expr {[string match clone_* $name] ? "copy" : "mask"}]
     set active [$block findInst "u_output.g_group\\\[$group\\\].u_gate.u_cell"]
     if {$active eq "NULL"} {
         error "repair: no active gate for $name"
@@ -191,7 +194,11 @@ foreach name [lsort [dict keys $patch_cells]] {
         }
     }
     lassign [$active getLocation] active_x active_y
-    $gate setLocation [expr {$active_x + [[$active getMaster] getWidth]}] $active_y
+    if {$tag eq "mask"} {
+        $gate setLocation [expr {$active_x + [[$active getMaster] getWidth]}] $active_y
+    } else {
+        $gate setLocation [expr {$active_x - [[$gate getMaster] getWidth]}] $active_y
+    }
 
     set paths [leaf_paths [[$active findITerm GCLK] getNet] {}]
     set best {}
@@ -210,8 +217,8 @@ foreach name [lsort [dict keys $patch_cells]] {
     set net $gate_net
     set level 0
     foreach master_name $best {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_mask_${group}_$level]
-        set buffer_net [odb::dbNet_create $block mask_clock_${group}_$level]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_${tag}_${group}_$level]
+        set buffer_net [odb::dbNet_create $block ${tag}_clock_${group}_$level]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $buffer_net
         $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
@@ -226,7 +233,7 @@ foreach name [lsort [dict keys $patch_cells]] {
         $load connect $net
     }
     set active_insertion [expr {[mean_arrival [sink_pins [[$active findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$active getName]/CLK]]}]
-    dict set mask_gates $gate [list $active_insertion $net]
+    dict set mask_gates $gate [list $active_insertion $net $tag]
     puts [format "repair: %s on %s beside the active gate, %d flops below %s, active plane %.3f ns below its gate" \
         $name [$clock_net getName] [llength $flop_pins] [join [lmap master $best { string map {sky130_fd_sc_hd__ {}} $master }] " and "] \
         $active_insertion]
@@ -238,14 +245,20 @@ foreach name [lsort [dict keys $patch_cells]] {
 # the top of the mask tree, the size taken at each step being the one that
 # brings the estimated insertion delay closest to the active plane's.
 set insertion_tolerance 0.03            ;# ns
+# The new trees' estimates read early against their routes: matched to the
+# active plane's mean, the routed mask flops came 0.04 to 0.38 ns after it
+# and the latest of them set the skew (strip group 4, 0.677 ns). They are
+# therefore matched to a point ahead of the mean.
+set route_allowance 0.15                ;# ns
 set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 proc mask_insertion {gate} {
     estimate_parasitics -placement
     expr {[mean_arrival [sink_pins [[$gate findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$gate getName]/CLK]]}
 }
 dict for {gate entry} $mask_gates {
-    lassign $entry target leaf_net
-    regexp {g_group\\\[(\d+)\\\]} [$gate getName] -> group
+    lassign $entry target leaf_net tag
+    set target [expr {$target - $route_allowance}]
+    regexp {g_group(?:\\\[|_)(\d+)} [$gate getName] -> group
     set gate_net [[$gate findITerm GCLK] getNet]
     set insertion [mask_insertion $gate]
     set first $insertion
@@ -253,8 +266,8 @@ dict for {gate entry} $mask_gates {
     while {$target - $insertion > $insertion_tolerance && $level < 4} {
         set top [lindex [lmap load [$gate_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }] 0]
         lassign [center [$top getInst]] x y
-        set buffer_name clock_mask_${group}_delay_$level
-        set net_name mask_clock_${group}_delay_$level
+        set buffer_name clock_${tag}_${group}_delay_$level
+        set net_name ${tag}_clock_${group}_delay_$level
         set best {}
         set best_error [expr {abs($target - $insertion)}]
         foreach master_name $delay_cells {

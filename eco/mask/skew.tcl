@@ -63,8 +63,10 @@ proc spread {latencies pins} {
 for {set group 0} {$group < 12} {incr group} {
     set active [$block findInst "u_output.g_group\\\[$group\\\].u_gate.u_cell"]
     set mask [$block findInst "u_output.g_group\\\[$group\\\].u_mask_gate.u_cell"]
-    if {$active eq "NULL" || $mask eq "NULL"} continue
+    set copy [$block findInst "clone_mask_u_output_g_group_${group}__u_gate_u_cell"]
+    if {$active eq "NULL" || $mask eq "NULL" || $copy eq "NULL"} continue
     puts "skew: group $group mask flops [spread $latencies [sink_names [[$mask findITerm GCLK] getNet]]],\
+        active copies [spread $latencies [sink_names [[$copy findITerm GCLK] getNet]]],\
         active plane [spread $latencies [sink_names [[$active findITerm GCLK] getNet]]]"
 }
 
