@@ -154,6 +154,7 @@ proc sink_pins {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set leaf_spread 90                      ;# um, half perimeter of the flops
 set mask_gates {}
 foreach name [lsort [dict keys $patch_cells]] {
     set gate [$block findInst $name]
@@ -172,16 +173,22 @@ foreach name [lsort [dict keys $patch_cells]] {
     set flop_pins {}
     set x 0
     set y 0
+    set xs {}
+    set ys {}
     foreach load [$gate_net getITerms] {
         if {[$load isInputSignal]} {
             lappend flop_pins $load
             lassign [center [$load getInst]] load_x load_y
             incr x $load_x
             incr y $load_y
+            lappend xs $load_x
+            lappend ys $load_y
         }
     }
     set x [expr {$x / [llength $flop_pins]}]
     set y [expr {$y / [llength $flop_pins]}]
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 
     set clock_pin [$gate findITerm CLK]
     set old [$clock_pin getNet]
@@ -216,6 +223,18 @@ foreach name [lsort [dict keys $patch_cells]] {
     }
     set net $gate_net
     set level 0
+    # Flops that legalization spread over a crowded fence take the largest
+    # clock buffer at the last level: spread over 83 by 68 um, the 16 mask
+    # flops of group 11 saw 156 ps of clock slew at tt below a clkbuf_8.
+    if {$spread > $leaf_spread && [llength $best]} {
+        lset best end sky130_fd_sc_hd__clkbuf_16
+    }
+    # The levels above the last drive one buffer each, close by, and the
+    # strip revision lacked room for the active gate's sizes there, so they
+    # take a clkbuf_2 and the delay buffers below make up the time.
+    for {set index 0} {$index < [llength $best] - 1} {incr index} {
+        lset best $index sky130_fd_sc_hd__clkbuf_2
+    }
     foreach master_name $best {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_${tag}_${group}_$level]
         set buffer_net [odb::dbNet_create $block ${tag}_clock_${group}_$level]
@@ -250,7 +269,7 @@ set insertion_tolerance 0.03            ;# ns
 # and the latest of them set the skew (strip group 4, 0.677 ns). They are
 # therefore matched to a point ahead of the mean.
 set route_allowance 0.15                ;# ns
-set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 proc mask_insertion {gate} {
     estimate_parasitics -placement
     expr {[mean_arrival [sink_pins [[$gate findITerm GCLK] getNet]]] - [clock_arrival [get_pins [$gate getName]/CLK]]}
