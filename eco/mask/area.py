@@ -85,6 +85,7 @@ def main():
         entry[0] += 1
         entry[1] += sizes[master]
     removed = [0, 0.0]
+    resized = [0, 0.0]
     changed = []
     for name, (master, place) in start.items():
         if SKIPPED.search(master):
@@ -94,6 +95,8 @@ def main():
             removed[1] += sizes[master]
             changed.append(f"{name} removed")
         elif final[name][0] != master:
+            resized[0] += 1
+            resized[1] += sizes[final[name][0]] - sizes[master]
             changed.append(f"{name} resized from {master} to {final[name][0]}")
         elif final[name][1] != place:
             changed.append(f"{name} moved")
@@ -109,7 +112,8 @@ def main():
         print(f"{name:16} {count:6d} {area:10.1f}")
     print(f"{'added':16} {sum(count for count, _ in added.values()):6d} {total:10.1f}")
     print(f"{'removed':16} {removed[0]:6d} {removed[1]:10.1f}")
-    net = total - removed[1]
+    print(f"{'released resized':16} {resized[0]:6d} {resized[1]:10.1f}")
+    net = total - removed[1] + resized[1]
     print(f"{'net':16} {'':6} {net:10.1f}  ({100 * net / BUDGET_UM2:.0f}% of the {BUDGET_UM2:.0f} um2 left under 48% in the strip revision)")
     print(f"released cells removed, resized or moved: {len(changed)} (listed in {args.build}/released_changed.txt)")
 
