@@ -244,21 +244,43 @@ these differences against release 1.0:
   slave's registers and of the channel port flops is replaced by the patched
   netlist's, and the new flops, clock gates and gates are placed in the free
   sites of the output band and the AHB slave's area.
-- The new flops hang on the group clock gates and the core tree, and the ECO
-  adds clock buffers on early leaf nets, so the clock insertion delay differs
-  from release 1.0's. The timing views of each mask revision must be used
-  with its own layout.
-- The scan chains gain the new flops, so their lengths differ from release
-  1.0's. The chain order is written with each mask revision's build.
+- The new flops hang on 12 new mask clock gates and on 12 copies of the
+  group clock gates, each beside its group's gate on the same clock net,
+  with buffer levels of their own. No released leaf net gains a load, but
+  the routes of the changed nets and the few leaf buffers of the ECO move
+  the mean arrival, so the timing views of each mask revision must be used
+  with its own layout. The sign-off's mean ``core_clk`` arrival at the
+  registers, driving cell included, is in the table below.
+- The scan chains gain the 428 new flops, stitched in by location, so their
+  lengths differ from release 1.0's. Each mask revision's build writes its
+  chain list (``build/mask/<revision>/scan_chains.txt``).
+- ``make handoff`` writes the views of the mask revisions into
+  ``build/flow/handoff/mask_base`` and ``build/flow/handoff/mask_strip``,
+  with the same names as the release 1.0 views (Views).
+
+========================= ======================== ========================
+``core_clk`` mean arrival base / with mask (ns)    strip / with mask (ns)
+========================= ======================== ========================
+ss                        5.088 / 5.213            5.344 / 5.435
+tt                        2.841 / 2.912            2.973 / 3.031
+ff                        1.877 / 1.921            1.952 / 1.987
+========================= ======================== ========================
+
+These figures come from the sign-off runs of r15 (release 1.0) and r16
+(release 1.1). ``link_clk`` moves by less than 0.01 ns.
 
 Views
 -----
 
 ``make handoff`` writes, for each revision, the views below into
-``build/flow/handoff/base`` and ``build/flow/handoff/strip``. Release 1.0
-hands over both sets as ``make handoff`` wrote them from the build of run
-r15 (commit 6b1c102), where the views check passed on both revisions. Each
-revision has every view in the table, twelve files, under the same names.
+``build/flow/handoff/base`` and ``build/flow/handoff/strip``, and for the
+mask revisions of release 1.1 into ``build/flow/handoff/mask_base`` and
+``build/flow/handoff/mask_strip``. Release 1.0 hands over both sets as
+``make handoff`` wrote them from the build of run r15 (commit 6b1c102),
+where the views check passed on both revisions. Release 1.1 hands over the
+mask sets as ``make handoff`` wrote them from the build of run r16 (commit
+90d1fb2). Each revision has every view in the table, twelve files, under
+the same names.
 
 ======================================= =====================================================
 view                                    contents

@@ -127,6 +127,17 @@ ends with BENCH PASS, and the runs cover 100% of the lines (524 of 524) and
 99.4% of the branches (169 of 170, all but the scan bypass of the reset
 synchronizer). The seven runs took 33.4 s together against 31.0 s before.
 
+Release 1.1
+-----------
+
+The sign-off of the mask revisions draws its mutants from the patched RTL.
+In run r16 (commit 90d1fb2, ``quagga_lsc_mask``) it caught 29 of 30 and 17
+of 20. The survivors are the four above, with the patch's line numbers:
+2 (``quagga_frame_buffer.sv:56``), 94 (``quagga_ahb.sv:309``,
+``table_lookup`` without its reset), 97 (``quagga_sram_1024x8.sv:53``) and
+105 (``quagga_input.sv:282``, the pixel read of the FIFO head, which was
+104 in release 1.0). None of them is in the mask logic.
+
 Open items
 ----------
 
