@@ -6,10 +6,7 @@ as a functional ECO on each revision's released final database. The same
 scripts under ``eco/mask/`` build ``quagga_lsc_mask`` from the base
 revision and ``quagga_lsc_strip_mask`` from the strip revision. The figures
 below come from the build of run r16 (commit 90d1fb2), the release run of
-release 1.1, unless a line names another run. The sign-off figures of the
-strip revision come from a run of the sign-off's equiv, frozen, slack,
-clocks and electrical checks on the same layout (the same final DEF), since
-r16's own sign-off of it had not ended when this record was written.
+release 1.1, unless a line names another run.
 
 The stages
 ----------
@@ -96,7 +93,7 @@ figure                                      base                 strip
 =========================================== ==================== ====================
 skew at ss before the leaf-buffer step      0.543 ns             0.571 ns
 flops given a leaf buffer                   0                    54 on 15 leaf nets
-own skew check at ss, tt, ff (ns)           0.547, 0.321, 0.206  running in r16
+own skew check at ss, tt, ff (ns)           0.547, 0.321, 0.206  0.564, 0.348, 0.223
 router setup / hold after the hold step     +0.035 / +0.029 ns   +0.039 / +0.029 ns
 sign-off setup at ss                        +0.050 ns            +0.026 ns
 sign-off hold at ff                         +0.010 ns            +0.020 ns

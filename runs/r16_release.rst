@@ -15,7 +15,7 @@ left.
 Sign-off
 --------
 
-``make signoff`` took more than 80 minutes and had not ended when this record was written. It synthesized the
+``make signoff`` took 87 minutes and exited 0. It synthesized the
 RTL, built the base revision to GDS, the strip revision as an ECO on the
 base database, synthesized the patched copy of release 1.1 and built both
 mask revisions as ECOs on the two final databases. It then ran the four
@@ -25,8 +25,7 @@ of the patched copy. The sign-off command ended::
     SIGNOFF PASS quagga_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS quagga_lsc_mask: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS quagga_lsc_strip: 30 passed; not applicable: rebuilt, levels, faults, record
-
-The sign-off of ``quagga_lsc_strip_mask`` was still running.
+    SIGNOFF PASS quagga_lsc_strip_mask: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ``record`` is not applicable in a run that writes ``runs/signoff.csv``. The
 base and strip revisions came out identical to r15's (the same final DEF
@@ -57,7 +56,11 @@ utilization, base with mask          pass     46.3% of the core
 skew, base with mask, ss / tt / ff   pass     0.547 / 0.321 / 0.206 ns, limit 0.6 ns
 channel port flops, base with mask   pass     within 0.193 ns of the mean at ss
 scan shift, base with mask           pass     8 chains (900, 1,774 to 2,035 flops), 0 bits wrong
-strip with mask                      running
+pins, strip with mask                pass     374 pins, outline and pin order as strip
+utilization, strip with mask         pass     48.0% of the core (47.964% at sign-off)
+skew, strip with mask, ss / tt / ff  pass     0.564 / 0.348 / 0.223 ns
+channel port flops, strip with mask  pass     within 0.206 ns of the mean at ss
+scan shift, strip with mask          pass     8 chains (900, 1,774 to 2,160 flops), 0 bits wrong
 four-state reset, patched copy       pass     no control output unknown for three subframes,
                                               a frame shown from the first swap
 ==================================== ======== =====================================================
@@ -72,7 +75,9 @@ The bench of release 1.1 has four runs, which took 22.5 s together in the
 base mask revision's sign-off, with the base revision's sign-off running
 beside it (its seven runs took 24.8 s there). The mutants check drew 50
 mutants from the patched RTL and caught 29 of 30 and 17 of 20, with the
-same four survivors as release 1.0 (``mutants.rst``).
+same four survivors as release 1.0 (``mutants.rst``). In the strip mask
+revision's sign-off, with the strip revision's beside it, the four runs took
+27.7 s and the mutants check gave the same counts.
 
 Not run or skipped
 ------------------

@@ -163,10 +163,10 @@ that decided something has a record beside this table.
      - base 45.96%, strip 47.70%
    * - r16 release run of release 1.1: make signoff of all four revisions, release bars of the mask revisions, views
      - 90d1fb2
-     - base, strip and base with mask SIGNOFF PASS (29, 30 and 30 checks) with every own check passed; strip with mask still running at this commit
+     - all four revisions SIGNOFF PASS (29, 30, 30 and 30 checks), every own check passed; make signoff exit 0 in 87 minutes
      - +0.625 base, +0.574 strip, +0.050 base with mask, +0.026 strip with mask (sign-off, ss)
      - 0
      - +0.040, +0.044, +0.010, +0.020 (sign-off, ff)
      - 0
-     - 0 DRC markers on base, strip and base with mask
+     - 0 DRC markers on all four
      - base 45.96%, strip 47.70%, base with mask 46.28%, strip with mask 47.96%

@@ -15,6 +15,22 @@ quagga_lsc,setup_slack_ns,0.625249
 quagga_lsc,synth_cells,24454
 quagga_lsc,timed_endpoints,61750
 quagga_lsc,wire_length_um,3.48795e+06
+quagga_lsc_mask,bench_frame_input_cycles,1024
+quagga_lsc_mask,bench_slot_cycles,1152
+quagga_lsc_mask,bench_subframe_cycles,18432
+quagga_lsc_mask,cell_area_um2,568476
+quagga_lsc_mask,core_area_um2,6.37832e+06
+quagga_lsc_mask,die_area_um2,6.52001e+06
+quagga_lsc_mask,excepted_endpoints,348
+quagga_lsc_mask,exceptions,12
+quagga_lsc_mask,hold_slack_ns,0.00988
+quagga_lsc_mask,max_delays_ns,72.5
+quagga_lsc_mask,period_ns,12.5
+quagga_lsc_mask,power_mw,87.9537
+quagga_lsc_mask,setup_slack_ns,0.050205
+quagga_lsc_mask,synth_cells,25661
+quagga_lsc_mask,timed_endpoints,63950
+quagga_lsc_mask,wire_length_um,4.09642e+06
 quagga_lsc_strip,bench_frame_input_cycles,1024
 quagga_lsc_strip,bench_slot_cycles,1152
 quagga_lsc_strip,bench_subframe_cycles,18432
@@ -31,3 +47,19 @@ quagga_lsc_strip,setup_slack_ns,0.573571
 quagga_lsc_strip,synth_cells,24454
 quagga_lsc_strip,timed_endpoints,61996
 quagga_lsc_strip,wire_length_um,3.59345e+06
+quagga_lsc_strip_mask,bench_frame_input_cycles,1024
+quagga_lsc_strip_mask,bench_slot_cycles,1152
+quagga_lsc_strip_mask,bench_subframe_cycles,18432
+quagga_lsc_strip_mask,cell_area_um2,573970
+quagga_lsc_strip_mask,core_area_um2,6.15838e+06
+quagga_lsc_strip_mask,die_area_um2,6.30358e+06
+quagga_lsc_strip_mask,excepted_endpoints,348
+quagga_lsc_strip_mask,exceptions,12
+quagga_lsc_strip_mask,hold_slack_ns,0.020482
+quagga_lsc_strip_mask,max_delays_ns,72.5
+quagga_lsc_strip_mask,period_ns,12.5
+quagga_lsc_strip_mask,power_mw,87.9915
+quagga_lsc_strip_mask,setup_slack_ns,0.025612
+quagga_lsc_strip_mask,synth_cells,25661
+quagga_lsc_strip_mask,timed_endpoints,64196
+quagga_lsc_strip_mask,wire_length_um,4.12401e+06
