@@ -369,3 +369,7 @@ row stage            17         -
 reset synchronizers  6          -
 total (flat)         13,322     24,463
 ==================== ========== ==============================
+
+Release 1.1 adds 428 registers and 12 clock gates for the channel mask. Its
+patched netlist has 13,750 registers and 25,661 cells at synthesis (run
+r16).
