@@ -94,6 +94,7 @@ figure                                      base                 strip
 skew at ss before the leaf-buffer step      0.543 ns             0.571 ns
 flops given a leaf buffer                   0                    54 on 15 leaf nets
 own skew check at ss, tt, ff (ns)           0.547, 0.321, 0.206  0.564, 0.348, 0.223
+router setup / hold before the hold step    +0.052 / +0.007 ns   +0.053 / +0.014 ns
 router setup / hold after the hold step     +0.035 / +0.029 ns   +0.039 / +0.029 ns
 sign-off setup at ss                        +0.050 ns            +0.026 ns
 sign-off hold at ff                         +0.010 ns            +0.020 ns
