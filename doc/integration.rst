@@ -279,7 +279,8 @@ mask revisions of release 1.1 into ``build/flow/handoff/mask_base`` and
 ``make handoff`` wrote them from the build of run r15 (commit 6b1c102),
 where the views check passed on both revisions. Release 1.1 hands over the
 mask sets as ``make handoff`` wrote them from the build of run r16 (commit
-90d1fb2). Each revision has every view in the table, twelve files, under
+90d1fb2), where the views check passed on both. Each revision has every
+view in the table, twelve files, under
 the same names.
 
 ======================================= =====================================================

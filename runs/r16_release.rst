@@ -34,7 +34,33 @@ files), and so did their figures in ``runs/signoff.csv``.
 Release bars
 ------------
 
-Not yet run when this record was written: the release bars follow ``make signoff``.
+The two release runs took 35 minutes side by side, and both passed every
+release bar, with nothing open and no check left out::
+
+    SIGNOFF PASS quagga_lsc_mask: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS quagga_lsc_strip_mask: 31 passed; not applicable: rebuilt, levels, faults
+
+Beside the checks of the sign-off run they judge the ``record`` check, which
+found all 18 figures of each within 2% of the ``runs/signoff.csv`` that the
+first command wrote, and the goals:
+
+=================== =============================== ===================
+goal                base with mask                  strip with mask
+=================== =============================== ===================
+``die_area_um2``    6,520,014 (at most 6,546,000)   6,303,575 (at most
+                                                    6,328,000)
+``utilisation_pct`` not a goal                      47.964 (at most 48)
+bench figures       1,152, 18,432, 1,024            1,152, 18,432, 1,024
+=================== =============================== ===================
+
+Views
+-----
+
+``make handoff`` wrote the twelve views of each of the four revisions in
+1.6 minutes and exited 0. Its views check passed on all four (all 374
+ports in every Liberty model and in the abstract), and failed on each
+revision's copy of the slow model with one pin removed, as it must. The
+release 1.0 views came out as in r15, since the layouts are the same.
 
 Own checks
 ----------
@@ -82,8 +108,6 @@ revision's sign-off, with the strip revision's beside it, the four runs took
 Not run or skipped
 ------------------
 
-- At the time of writing, the sign-off of ``quagga_lsc_strip_mask``, its
-  own checks, the release bars and ``make handoff`` had not ended.
 - ``make report-paths`` and ``make report-clock-tree`` cover the base and
   strip revisions only, and were not run in r16.
 - CI (``make check``) ran on commit 28fbeb6 in a fresh clone with an empty

@@ -163,7 +163,7 @@ that decided something has a record beside this table.
      - base 45.96%, strip 47.70%
    * - r16 release run of release 1.1: make signoff of all four revisions, release bars of the mask revisions, views
      - 90d1fb2
-     - all four revisions SIGNOFF PASS (29, 30, 30 and 30 checks), every own check passed; make signoff exit 0 in 87 minutes
+     - all four revisions SIGNOFF PASS (29, 30, 30 and 30 checks), every own check passed; make signoff exit 0 in 87 minutes; both mask revisions SIGNOFF PASS under ``--release`` (31 checks each); views check passed on all four
      - +0.625 base, +0.574 strip, +0.050 base with mask, +0.026 strip with mask (sign-off, ss)
      - 0
      - +0.040, +0.044, +0.010, +0.020 (sign-off, ff)
