@@ -16,6 +16,7 @@ MIN_TAPPED_ROW = 14.0   # shorter row pieces beside a macro get no tap
 GAIN_CLEARANCE = 60.0   # gain SRAM tops below the frame-buffer row
 UTILIZATION_LIMIT = 48.0  # the strip revision's target, which bounds the base too
 BALANCE = 1.10          # longest over shortest core-domain chain
+SPARE_PREFIX = "spare_"
 EDGE_OF_PREFIX = {"chan_": "south", "row_": "north", "pix_": "west", "scan_": "west", "link_": "west",
                   "ahb_": "east", "core_": "east"}
 
@@ -269,11 +270,16 @@ def check_routing(report, layout, settings):
     report.check("routing.layers", faults)
 
 
-def check_utilization(report, layout, sizes, limit):
+def utilization(layout, sizes):
+    """Cells with taps and SRAMs over the core, fill left out."""
     core = (layout.core[2] - layout.core[0]) * (layout.core[3] - layout.core[1])
     missing = sorted({master for master, *_ in layout.components.values() if master not in sizes})
     used = sum(math.prod(sizes[master]) for master, *_ in layout.components.values() if master in sizes and "fill" not in master)
-    share = 100.0 * used / core
+    return 100.0 * used / core, used, core, missing
+
+
+def check_utilization(report, layout, sizes, limit):
+    share, _used, _core, missing = utilization(layout, sizes)
     faults = [f"{share:.1f}% of the core is used, over {limit}%"] if share > limit else []
     report.check("utilization", faults + [f"no size for {master}" for master in missing], f"{share:.1f}% of the core")
 
@@ -303,7 +309,7 @@ def reads(layout, net, drivers):
     return reached
 
 
-def check_scan(report, layout, chains_path, settings):
+def check_scan(report, layout, chains_path, settings, spares_always=False):
     chains = {}
     for line in Path(chains_path).read_text().splitlines():
         chain, name = line.split()
@@ -311,8 +317,12 @@ def check_scan(report, layout, chains_path, settings):
     count = int(settings["scan_chains"])
     faults = [] if sorted(chains) == list(range(count)) else [f"chains {sorted(chains)}, {count} wanted"]
     flops = {name for name, (master, *_rest) in layout.components.items() if re.match(r"sky130_fd_sc_hd__sdf", master)}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    flops -= spares
     listed = [name for chain in chains.values() for name in chain]
     faults += [f"{name} is a scan flop in no chain" for name in sorted(flops - set(listed))]
+    spare_faults = [f"{name} is a spare cell in chain {chain}" for chain, order in sorted(chains.items())
+                    for name in order if name.startswith(SPARE_PREFIX)]
     faults += [f"{name} is in {listed.count(name)} chain places" for name in sorted(set(listed)) if listed.count(name) > 1]
 
     net_of = {}
@@ -323,7 +333,7 @@ def check_scan(report, layout, chains_path, settings):
     for name, (master, *_rest) in layout.components.items():
         if re.search(r"__(inv|clkinv|bufinv)_", master):
             drivers[name] = (net_of.get((name, "Y")), True)
-        elif re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+        elif re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)", master):
             drivers[name] = (net_of.get((name, "X")), False)
     for chain, order in sorted(chains.items()):
         source = net_of.get(("PIN", f"scan_in[{chain}]"))
@@ -343,6 +353,9 @@ def check_scan(report, layout, chains_path, settings):
     if lengths and max(lengths) > BALANCE * min(lengths):
         faults.append(f"core-domain chains of {min(lengths)} to {max(lengths)} flops are not balanced")
     report.check("scan.chains", faults, ", ".join(f"{chain}:{len(order)}" for chain, order in sorted(chains.items())))
+    if spares or spare_faults or spares_always:
+        spare_faults += [] if spares else ["no spare flops in the layout"]
+        report.check("scan.spares", spare_faults, f"{len(spares)} spare flops, in no chain")
 
 
 def main():
@@ -353,15 +366,21 @@ def main():
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--utilization-only", action="store_true",
-                        help="only the utilization, for a routed layout whose buffers the chain trace does not follow")
+                        help="only the utilization, for a routed layout")
     parser.add_argument("--utilization-limit", type=float, default=UTILIZATION_LIMIT)
+    parser.add_argument("--chains-only", action="store_true",
+                        help="only the scan chains, for a routed layout with spare flops")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     layout = Layout(args.def_file)
+    report = Report()
+    if args.chains_only:
+        check_scan(report, layout, args.chains, settings, spares_always=True)
+        print(f"{report.failed} check(s) failed")
+        return 1 if report.failed else 0
     sizes = read_lef_sizes(args.lef)
     macros = macro_boxes(layout, sizes)
-    report = Report()
     if args.utilization_only:
         check_utilization(report, layout, sizes, args.utilization_limit)
         print(f"{report.failed} check(s) failed")
