@@ -24,6 +24,10 @@ REGIONS = [
                                                    "u_link_reset_sync.", "u_core_reset_link_sync.")),
 ]
 
+# Spare flops stand in every region and are shown apart, only in a revision
+# that has them.
+SPARE_REGION = ("spare flops", ("spare_",))
+
 # Output loads of the models' clock-to-output figures, in pF, as
 # constraints/common.sdc sets them.
 OUTPUT_LOADS = {"chan_": 0.020, "row_": 0.020}
@@ -262,7 +266,8 @@ def main():
     for corner in order:
         sinks = corners[corner]["core_clk"]["sinks"]
         rows = []
-        for title, prefixes in REGIONS + [("all core_clk registers", ("",))]:
+        spares = [SPARE_REGION] if any(sink["pin"].startswith(SPARE_REGION[1]) for sink in sinks) else []
+        for title, prefixes in REGIONS + spares + [("all core_clk registers", ("",))]:
             members = [sink for sink in sinks if sink["pin"].startswith(prefixes)]
             if not members:
                 sys.exit(f"{corner}: no core_clk register in region {title}")
