@@ -10,9 +10,9 @@ library_corner_tt := tt_025C_1v80
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .v .lef .pins $(HANDOFF_CORNERS:%=_%.spef) \
 	$(HANDOFF_MODES:%=_%.sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(library_corner_$(corner)).lib))
 
-.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip
+.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip handoff-spare
 
-HANDOFF_REVISIONS := base strip mask_base mask_strip
+HANDOFF_REVISIONS := base strip mask_base mask_strip spare
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -35,12 +35,20 @@ session_mask_strip = $(MASK_strip_ENV)
 common_mask_base = $(MASK_base_COMMON)
 common_mask_strip = $(MASK_strip_COMMON)
 
+# The spare revision keeps the die and pins of the strip revision with the
+# mask, so its sessions take the same die bottom and hooks.
+SPARE_BUILD ?= build/spare
+final_spare = $(SPARE_BUILD)/final
+sram_views_spare = $(foreach sram,$(SRAMS),$(SPARE_BUILD)/views/$(sram).lib $(SPARE_BUILD)/views/$(sram).lef)
+session_spare = FLOW_BUILD=$(SPARE_BUILD) DIE_BOTTOM=$(STRIP_DIE_BOTTOM) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+common_spare = flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $(sram_views_spare)
+
 # The final stage writes the SPEFs with the DEF, and the strip revision's
 # database too.
 $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef: $(FINAL)/$(TOP).def ;
 $(STRIP_FINAL)/$(TOP).odb $(STRIP_FINAL)/$(TOP)_ss.spef $(STRIP_FINAL)/$(TOP)_ff.spef: $(STRIP_FINAL)/$(TOP).def ;
-$(foreach revision,base strip,$(MASK_BUILD)/$(revision)/final/$(TOP).odb $(MASK_BUILD)/$(revision)/final/$(TOP)_ss.spef \
-	$(MASK_BUILD)/$(revision)/final/$(TOP)_ff.spef): %: $$(dir %)$(TOP).def ;
+$(foreach folder,$(MASK_BUILD)/base $(MASK_BUILD)/strip $(SPARE_BUILD),$(folder)/final/$(TOP).odb $(folder)/final/$(TOP)_ss.spef \
+	$(folder)/final/$(TOP)_ff.spef): %: $$(dir %)$(TOP).def ;
 
 # COPIES
 $(HANDOFF)/%/$(TOP).gds: $$(final_$$*)/$(TOP).gds
