@@ -3,10 +3,10 @@ include tools/simulation.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts
 # them, so that one log shows every miss.
-CHECK_STEPS := function mask-function place equivalence early floorplan four-state
+CHECK_STEPS := function mask-function spare-lock place equivalence early floorplan four-state
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: check check-function check-mask-function check-place check-equivalence check-early check-four-state
+.PHONY: check check-function check-mask-function check-spare-lock check-place check-equivalence check-early check-four-state
 
 check:
 	@passed=0; failed=0; \
@@ -26,6 +26,11 @@ check-function:
 # The mask revision's RTL and bench are the patched copy's.
 check-mask-function: mask-source
 	signoff run signoff/$(TOP)_mask.toml --only lock,design,bench --out build/signoff-mask-function
+
+# The spare revision adds no RTL or bench of its own, so only its locked
+# files and limits are checked here.
+check-spare-lock:
+	signoff run signoff/$(TOP)_strip_spare.toml --only lock --out build/signoff-spare-lock
 
 check-place: place
 
