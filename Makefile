@@ -258,5 +258,6 @@ clean:
 include checks.mk
 include eco/strip/strip.mk
 include eco/mask/mask.mk
+include eco/spare/spare.mk
 include flow/views.mk
 include reports.mk

@@ -40,6 +40,12 @@ foreach {corner rc} {ss max tt nom ff min} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
+# Spare flops sit behind clock gates whose enables are tied low, so their
+# clock is stopped while scan_en is held low. With SPARE_CLOCKS set, scan_en
+# is left free, as in the flow, and they are timed as once brought into use.
+if {[info exists ::env(SPARE_CLOCKS)]} {
+    set ::free_scan_enable 1
+}
 read_sdc constraints/func.sdc
 
 # CHANNEL PORT FLOPS

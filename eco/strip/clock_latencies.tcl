@@ -19,6 +19,12 @@ extract_parasitics -ext_model_file $rc_rules.max.calibre
 write_spef $::env(LATENCY_FILE).spef
 read_spef $::env(LATENCY_FILE).spef
 set ::clock_tree_built 1
+# Spare flops sit behind clock gates whose enables are tied low, so their
+# clock is stopped while scan_en is held low. With SPARE_CLOCKS set, scan_en
+# is left free, as in the flow, and they are timed as once brought into use.
+if {[info exists ::env(SPARE_CLOCKS)]} {
+    set ::free_scan_enable 1
+}
 read_sdc constraints/func.sdc
 
 # LATENCIES
