@@ -40,11 +40,15 @@ foreach {corner rc} {ss max tt nom ff min} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-# Spare flops sit behind clock gates whose enables are tied low, so their
-# clock is stopped while scan_en is held low. With SPARE_CLOCKS set, scan_en
-# is left free, as in the flow, and they are timed as once brought into use.
+# Spare flops sit behind clock gates whose enables are tied low, and timing
+# sees no clock at them. With SPARE_CLOCKS set, the gates' enables are let
+# go in this session, so that the spare flops are timed as once in use.
 if {[info exists ::env(SPARE_CLOCKS)]} {
-    set ::free_scan_enable 1
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_gate [$inst getName]]} {
+            [$inst findITerm GATE] disconnect
+        }
+    }
 }
 read_sdc constraints/func.sdc
 

@@ -6,7 +6,7 @@ SPARE_FINAL ?= $(SPARE_BUILD)/final
 SPARE_CASES = $(SPARE_BUILD)/cases
 SPARE_START_DEF ?= $(MASK_BUILD)/strip/final/$(TOP).def
 SPARE_CLUSTERS ?= eco/spare/clusters.txt
-SPARE_MANIFEST ?= runs/quagga_lsc_strip_spare_manifest.txt
+SPARE_MANIFEST ?= runs/quagga_lsc_strip_spare_manifest.txt.gz
 SPARE_LEFS = --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 SPARE_CHECK_TARGETS := spare-chains spare-report spare-manifest spare-area spare-four-state
 

@@ -59,7 +59,7 @@ close $in
 set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $added $name]} continue
+    if {[dict exists $added $name] || [string match spare_* $name]} continue
     set master [$inst getMaster]
     if {![regexp {^sky130_fd_sc_hd__(\w+)_(\d+)$} [$master getName] -> stem drive]} continue
     if {[regexp {^(clkbuf|clkinv|clkdlybuf|dlygate|sdlclkp|dlclkp|fill|tap|decap|diode|conb)} $stem]} continue
@@ -90,12 +90,61 @@ set candidates [lsort -index 1 $candidates]
 set candidates [lsort -integer -index 0 $candidates]
 puts "recover: [llength $candidates] released cells can step down"
 
+# A cell turned about its vertical axis keeps its right edge when its
+# master is swapped, so its place is set again: the smaller cell then sits
+# inside the larger one's outline.
+proc swap_in_place {inst master} {
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    $inst swapMaster $master
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+
+# The hold stage repairs the nets of resized cells to a quarter under the
+# slew and load limits, and with no margin here it buffered 1,083 of them.
+# A resized cell must therefore leave that margin on its net.
+set electrical_margin 0.25
+set max_capacitance {}
+set in [open $slow_lib]
+set cell_name {}
+set pin_name {}
+foreach line [split [read $in] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?([\w]+)"?\s*\)} $line -> cell_name]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([\w]+)"?\s*\)} $line -> pin_name]} continue
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set max_capacitance $cell_name/$pin_name $value
+    }
+}
+close $in
+set slew_limit 1.5                      ;# ns, the constraints' max transition
+
+proc electrical_room {inst} {
+    global electrical_margin max_capacitance slew_limit
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set net [get_nets -of_objects $pin]
+        set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $max_capacitance $key]
+                && [get_property $net capacitance] > (1 - $electrical_margin) * [dict get $max_capacitance $key]} {
+            return 0
+        }
+        foreach load [concat $pin [get_pins -quiet -of_objects $net -filter "direction == input"]] {
+            if {[get_property $load slew_max] > (1 - $electrical_margin) * $slew_limit} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # SIZING
 # Cells are taken in batches until the area is covered. After each batch,
 # a cell on a path that comes within the guard of failing setup, or on a
-# hold path under the ECO margin, or driving a net over a slew or load
-# limit, goes back to its size. Only those cells go back, and the next
-# batch covers what they gave up.
+# hold path under the ECO margin, or leaving less than the margin under
+# its net's slew or load limit, goes back to its size. Only those cells go
+# back, and the next batch covers what they gave up.
 set setup_guard 0.3                     ;# ns at ss
 set resized {}
 set recovered 0.0
@@ -119,7 +168,7 @@ proc give_back {names} {
         set key [string map {\\ {}} $name]
         if {![dict exists $resized $key]} continue
         lassign [dict get $resized $key] inst master saving
-        $inst swapMaster $master
+        swap_in_place $inst $master
         dict unset resized $key
         set recovered [expr {$recovered - $saving}]
         incr count
@@ -132,7 +181,7 @@ while {$recovered < $needed && $next < [llength $candidates]} {
     set batch 0.0
     while {$batch < $batch_target && $next < [llength $candidates]} {
         lassign [lindex $candidates $next] - name inst master smaller saving
-        $inst swapMaster $smaller
+        swap_in_place $inst $smaller
         dict set resized [string map {\\ {}} $name] [list $inst $master $saving]
         set batch [expr {$batch + $saving}]
         set recovered [expr {$recovered + $saving}]
@@ -144,14 +193,10 @@ while {$recovered < $needed && $next < [llength $candidates]} {
         incr back [give_back [cells_on_paths $late]]
         set short [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_margin]
         incr back [give_back [cells_on_paths $short]]
-        sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
         set drivers {}
-        foreach line [split $text \n] {
-            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-            set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]
-            if {![llength $pin]} continue
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        dict for {key entry} $resized {
+            if {![electrical_room [lindex $entry 0]]} {
+                dict set drivers $key 1
             }
         }
         incr back [give_back $drivers]
@@ -195,5 +240,13 @@ foreach name [lsort [lmap {name entry} $resized { [lindex $entry 0] getName }]] 
 close $out
 close [open $build_dir/repair_cells.txt w]
 close [open $build_dir/swept_cells.txt w]
+
+# The leaf-buffer step must be free to buffer the spare flops' clock like
+# any other, and the hold stage holds every cell that is not its own.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 save_stage 2_repair
 report_stage 2_repair

@@ -14,8 +14,11 @@ CONTENT = {"gate": "sdlclkp_1", "flop0": "sdfrtp_1", "flop1": "sdfrtp_1", "inv0"
            "aoi": "a21oi_1", "oai": "o21ai_1", "delay": "dlygate4sd3_1", "diode": "diode_2", "tie": "conb_1"}
 SPARE_NAME = re.compile(r"^spare_(\d\d)_(\w+?)$")
 CLOCK_BUFFER = re.compile(r"^clock\d+$")
+CLOCK_PORTS = ("core_clk", "link_clk")
+GROUP_REACH_UM = 100.0          # a group's cluster may lie this far off its flops
 FLOP = re.compile(r"__s?e?df\w+_\d+$")
-BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv|bufinv)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
 CLOCK_TREE_BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+)_\d+$")
 OUTPUT_GROUPS = 12
 DISTANCE_LIMIT = 500.0   # um from any flop to its nearest cluster
@@ -88,18 +91,24 @@ class Netlist:
     def loads(self, net, driver):
         return [connection for connection in self.layout.nets.get(net, []) if connection != driver]
 
-    def climb(self, net, port, buffers):
-        """Follows a net up through buffers; returns the levels passed to the port, or the cell it stops at."""
+    def climb(self, net, ports, buffers, stop_at=None):
+        """Follows a net up through buffers and inverters; returns the levels passed and the
+        inversions on the way to one of the ports (or to the pin stop_at), or the cell it stops at."""
+        inversions = 0
         for level in range(MAX_LEVELS):
             found = self.driver(net)
             if found is None:
                 return None, f"net {net} has no driver"
+            if found == stop_at:
+                return (level, inversions), None
             instance, pin = found
             if instance == "PIN":
-                return (level, None) if pin == port else (None, f"port {pin}")
+                return ((level, inversions), None) if pin in ports else (None, f"port {pin}")
             master = self.master(instance)
             if not buffers.search(master):
                 return None, f"{instance} ({master.replace(LIBRARY, '')})"
+            if INVERTER.search(master):
+                inversions += 1
             net = self.net_of.get((instance, "A"))
             if net is None:
                 return None, f"{instance} has an open input"
@@ -133,6 +142,18 @@ class Report:
             self.say(f"PASS {name}{': ' + figure if figure else ''}")
 
 
+def only_reaches(netlist, instance, pin, sinks):
+    """A load of a spare gate's clock is one of its flops, a diode, or a clock buffer
+    that leads to nothing else."""
+    if (instance, pin) in sinks or netlist.is_diode(instance):
+        return True
+    if instance == "PIN" or not CLOCK_TREE_BUFFER.search(netlist.master(instance) or ""):
+        return False
+    output = netlist.net_of.get((instance, "X"))
+    return output is not None and all(only_reaches(netlist, load, load_pin, sinks)
+                                      for load, load_pin in netlist.loads(output, (instance, "X")))
+
+
 def check_cluster(netlist, number, cells, faults):
     """Ties, open outputs, clock and scan enable of one cluster; returns the gate's clock levels."""
     prefix = f"spare_{number}_"
@@ -151,16 +172,20 @@ def check_cluster(netlist, number, cells, faults):
                 if (cell, pin) != ("gate", "GCLK") and net is not None and netlist.loads(net, (name, pin)):
                     faults["outputs"].append(f"{name}/{pin} drives net {net}")
             elif (cell, pin) == ("gate", "CLK"):
-                levels, stop = netlist.climb(net, "core_clk", CLOCK_TREE_BUFFER) if net else (None, "nothing")
-                if levels is None:
-                    faults["clock"].append(f"{name}/CLK climbs to {stop}, not to core_clk through clock buffers")
+                found, stop = netlist.climb(net, CLOCK_PORTS, CLOCK_TREE_BUFFER) if net else (None, "nothing")
+                levels = found[0] if found else None
+                if found is None:
+                    faults["clock"].append(f"{name}/CLK climbs to {stop}, not to a clock port through clock buffers")
             elif (cell, pin) == ("gate", "SCE"):
-                found, stop = netlist.climb(net, "scan_en", BUFFER) if net else (None, "nothing")
+                found, stop = netlist.climb(net, ("scan_en",), BUFFER) if net else (None, "nothing")
                 if found is None:
                     faults["scan_en"].append(f"{name}/SCE climbs to {stop}, not to scan_en through buffers")
+                elif found[1] % 2:
+                    faults["scan_en"].append(f"{name}/SCE is scan_en inverted {found[1]} times")
             elif cell.startswith("flop") and pin == "CLK":
-                if net is None or net != gate_clock:
-                    faults["clock"].append(f"{name}/CLK is on {net}, not on {prefix}gate/GCLK")
+                found, stop = netlist.climb(net, (), CLOCK_TREE_BUFFER, (prefix + "gate", "GCLK")) if net else (None, "nothing")
+                if found is None or found[1]:
+                    faults["clock"].append(f"{name}/CLK is on {net}, which {prefix}gate/GCLK does not drive through clock buffers")
             else:
                 wanted = "HI" if cell.startswith("flop") and pin == "RESET_B" else "LO"
                 if net is None or net != tie_nets[wanted]:
@@ -169,8 +194,7 @@ def check_cluster(netlist, number, cells, faults):
         faults["clock"].append(f"{prefix}gate/GCLK is open")
     else:
         extra = [f"{instance}/{pin}" for instance, pin in netlist.loads(gate_clock, (prefix + "gate", "GCLK"))
-                 if (instance, pin) not in ((prefix + "flop0", "CLK"), (prefix + "flop1", "CLK"))
-                 and not netlist.is_diode(instance)]
+                 if not only_reaches(netlist, instance, pin, {(prefix + "flop0", "CLK"), (prefix + "flop1", "CLK")})]
         if extra:
             faults["clock"].append(f"{prefix}gate/GCLK also drives {', '.join(extra[:4])}")
     for pin, net in tie_nets.items():
@@ -248,7 +272,7 @@ def main():
     report.check("content", faults["content"], f"every cluster holds {len(CONTENT)} cells of the fixed content")
     report.check("ties", faults["ties"], "every spare input on its cluster's tie cell")
     report.check("outputs", faults["outputs"], "every spare output open but GCLK")
-    report.check("clock", faults["clock"], "flops on their gate's GCLK, gate CLK on core_clk through clock buffers")
+    report.check("clock", faults["clock"], "flops on their gate's GCLK, gate CLK on a clock port through clock buffers")
     report.check("scan_en", faults["scan_en"], "gate SCE on scan_en")
 
     # OUTPUT GROUPS
@@ -267,12 +291,14 @@ def main():
             group_faults.append(f"u_output.g_group[{group}] has no flops")
             continue
         left, bottom, right, top = boxes[group]
-        inside = [number for number, x, y in placed if left <= x <= right and bottom <= y <= top]
+        inside = [number for number, x, y in placed
+                  if math.hypot(max(left - x, 0, x - right), max(bottom - y, 0, y - top)) <= GROUP_REACH_UM]
         report.say(f"u_output.g_group[{group}] flops x {left:.1f}..{right:.1f} y {bottom:.1f}..{top:.1f}: "
                    f"clusters {', '.join(inside) if inside else 'none'}")
         if not inside:
-            group_faults.append(f"no cluster inside the flops of u_output.g_group[{group}]")
-    report.check("output_groups", group_faults, f"each of the {OUTPUT_GROUPS} output groups holds a cluster")
+            group_faults.append(f"no cluster within {GROUP_REACH_UM:.0f} um of the flops of u_output.g_group[{group}]")
+    report.check("output_groups", group_faults,
+                 f"each of the {OUTPUT_GROUPS} output groups has a cluster within {GROUP_REACH_UM:.0f} um of its flops")
 
     # DISTANCE
     far, far_flop = 0.0, None

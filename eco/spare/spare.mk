@@ -15,7 +15,7 @@ SPARE_START_FILES = $(SPARE_START) $(basename $(SPARE_START)).def $(basename $(S
 
 .PHONY: spare spare-signoff
 
-spare: $(SPARE_BUILD)/final/$(TOP).gds $(SPARE_BUILD)/final/$(TOP).png
+spare: $(SPARE_BUILD)/final/$(TOP).gds $(SPARE_BUILD)/final/$(TOP).png $(SPARE_BUILD)/final/$(TOP)_clusters.png
 
 $(MASK_BUILD)/strip/scan_chains.txt: $(MASK_BUILD)/strip/1_patch.odb ;
 
@@ -136,3 +136,8 @@ SPARE_EARLY_CHECKS := equiv,structure,crossings,clocks
 spare-early: $(SPARE_BUILD)/1_spare.odb eco/spare/early.tcl
 	$(SPARE_ENV) $(RUN_LAYOUT) eco/spare/early.tcl > $(SPARE_BUILD)/early.log 2>&1 || (tail -20 $(SPARE_BUILD)/early.log; exit 1)
 	signoff run $(SPARE_CONFIG) --only $(SPARE_EARLY_CHECKS) -D layout=$(SPARE_BUILD)/early/$(TOP) --out build/signoff-spare-early $(SIGNOFF_JOBS)
+
+# CLUSTER MAP
+$(SPARE_BUILD)/final/$(TOP)_clusters.png: $(SPARE_BUILD)/final/$(TOP).def eco/spare/picture.tcl $(SPARE_BUILD)/views/stamp
+	FLOW_BUILD=$(SPARE_BUILD) FINAL_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/spare/picture.tcl \
+	    > $(SPARE_BUILD)/clusters_picture.log 2>&1 || (tail -20 $(SPARE_BUILD)/clusters_picture.log; exit 1)

@@ -107,15 +107,47 @@ proc free_clock_nets {net} {
     return $found
 }
 
+# Latest flop latency below a clock net, through buffers and clock gates.
+proc latest_below {net latency_of} {
+    set name [$net getName]
+    if {[dict exists $::latest_below $name]} {
+        return [dict get $::latest_below $name]
+    }
+    set latest -inf
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set pin "[string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]"
+        if {[dict exists $latency_of $pin]} {
+            set latest [expr {max($latest, [dict get $latency_of $pin])}]
+        } elseif {[regexp {__(clkbuf_|s?dlclkp_)\d+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set latest [expr {max($latest, [latest_below [$output getNet] $latency_of])}]
+                }
+            }
+        }
+    }
+    dict set ::latest_below $name $latest
+    return $latest
+}
+
 # Points are the clock inputs of cells on nets with no clock gate above
-# them. A cluster among link-domain flops hangs on the link clock's tree,
-# and the others on the core tree.
+# them. Core nets above the latest flops are left alone, since a tap there
+# delays the flops that set a skew already close to its limit. A cluster among link-domain flops
+# hangs on the link clock's tree, and the others on the core tree.
+set latest_margin 0.08                  ;# ns at ss
 set clock_points {}
 set targets {}
 foreach clock {core_clk link_clk} {
     set root [[$block findBTerm $clock] getNet]
+    set latency_of [clock_latencies $clock ss]
+    set latencies [lsort -real [dict values $latency_of]]
+    dict set targets $clock [lindex $latencies [expr {[llength $latencies] / 2}]]
+    set latest_allowed [expr {[lindex $latencies end] - $latest_margin}]
+    set ::latest_below {}
     foreach net [free_clock_nets $root] {
-        if {$net eq $root} continue
+        if {$net eq $root || ($clock eq "core_clk" && [latest_below $net $latency_of] > $latest_allowed)} continue
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
             set inst [$load getInst]
@@ -125,8 +157,6 @@ foreach clock {core_clk link_clk} {
             dict lappend clock_points $clock [list $net {*}[center $inst] $at]
         }
     }
-    set latencies [lsort -real [dict values [clock_latencies $clock ss]]]
-    dict set targets $clock [lindex $latencies [expr {[llength $latencies] / 2}]]
     puts [format "spare: %s, %d points on free clock nets, median flop latency %.3f ns" \
         $clock [llength [dict get $clock_points $clock]] [dict get $targets $clock]]
 }
@@ -233,6 +263,9 @@ set tap_buffer sky130_fd_sc_hd__clkbuf_4
 set branch_delay 0.55                   ;# ns at ss from tap to flops, with a short run
 set branch_delay_per_um 0.0015          ;# ns at ss for each um of run
 set delay_reach 0.6                     ;# ns that delay buffers may add
+# The routed branches came out 0.04 ns earlier to 0.37 ns later than their
+# estimates, so the spare flops are aimed a little ahead of the median.
+set route_allowance 0.05                ;# ns at ss
 
 proc spare_insertion {cells input_pin clock} {
     estimate_parasitics -placement
@@ -275,7 +308,7 @@ dict for {number cells} $clusters_made {
     }]] 0 39]
     set link_count [llength [lsearch -all -index 1 $near link_clk]]
     set clock [expr {$link_count > [llength $near] / 2 ? "link_clk" : "core_clk"}]
-    set target [dict get $targets $clock]
+    set target [expr {[dict get $targets $clock] - $route_allowance}]
 
     set best {}
     for {set reach $reach_um} {$best eq "" && $reach <= 8 * $reach_um} {set reach [expr {2 * $reach}]} {
@@ -376,11 +409,15 @@ global_route -end_incremental
 global_connect
 
 # LISTS
-set out [open $build_dir/added_cells.txt w]
-foreach inst [lsort [lmap inst [concat $spares $spare_buffers] { $inst getName }]] {
-    puts $out $inst
+# The clock buffers are the ECO's own cells, which later repair may size.
+# The spares are not, and later stages hold them with the released cells.
+foreach {list_file insts} [list added_cells.txt $spare_buffers spare_cells.txt $spares] {
+    set out [open $build_dir/$list_file w]
+    foreach name [lsort [lmap inst $insts { $inst getName }]] {
+        puts $out $name
+    }
+    close $out
 }
-close $out
 set out [open $build_dir/changed_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
     if {[$block findNet $name] ne "NULL"} {
