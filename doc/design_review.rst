@@ -247,3 +247,119 @@ was made, in the same way.
      - ``test=ahb``: every mask register written and read back twice with all
        32 write-data bits random, bits 31:16 read as 0 with 4 wait states,
        and a read straight after a write with 5.
+
+Release 1.2 review
+------------------
+
+The spare cells of release 1.2 were reviewed from their plan before the ECO
+was written. The cases were taken from the metal-only change that the
+spares must allow once the base layers are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - A later change uses a spare flop in an output group and wires its
+       clock pin to the nearest leaf, a copy of the group's clock gate on one
+       of the latest branches. At ss each added flop slows an ``sdlclkp_1``
+       copy by about 46 ps against the 36 ps of skew left (0.564 of 0.6 ns),
+       and at ff the +0.020 ns hold path into group 9 turns negative. With
+       the base layers fixed, no buffer or delay cell can be added.
+     - serious
+     - Each cluster has its own clock gate with the enable tied low. A
+       ``clkbuf_4`` taps a clock net with no gate above it, and delay buffers
+       at the cluster bring the spare flops within 0.03 ns of the median
+       flop latency at ss. Clusters among link-domain flops tap the
+       ``link_clk`` tree instead. The skew check and the ECO's latency read
+       time the spare flops with ``scan_en`` free, as they will run once
+       used. Each cluster also holds a delay cell and an antenna diode for
+       repairs in metal.
+     - ``make spare-skew`` at ss, tt and ff with the spare flops among the
+       registers, and the sign-off hold check at ff of
+       ``quagga_lsc_strip_spare`` on the released paths whose branches the
+       taps load. The spare flops have no data paths, so a hold path into a
+       used spare is left to the sign-off of the change that uses it.
+       ``make spare-early`` runs equivalence, structure, crossings and
+       clocks on the placed spares before routing. Equivalence (6 of 6),
+       structure (7 of 7) and crossings (7 of 7) passed there, and the clocks
+       result is not yet in.
+   * - DR-21
+     - 32 clusters of 128 um2 take the revision from 47.964% to 48.03%
+       before any recovery. Release 1.1's sizing step is undone whole when
+       setup comes out short, which happened in one build in three, and
+       cutting spares is ruled out, so such a build misses the utilization
+       goal with no way back.
+     - serious
+     - 21 clusters placed by reach, with every flop within 480 um of one,
+       at 141.4 um2 a cluster without clock buffers. Area recovery aims at
+       47.93% before the routing repairs. Released data cells with at least
+       1.0 ns of setup slack at ss step down one drive in place, in a fixed
+       order (most slack first, ties by name) and in batches of 1.2 times
+       what is still missing. After each batch only the resized cells that
+       come within 0.3 ns of failing setup, fall under 0.03 ns of hold or
+       break a slew or load limit go back, and the next batch makes up what
+       they gave. The fixed order gives the same result in every build.
+     - ``make spare-area``, which states what the spares and their buffers
+       take, what sizing had to recover and what it recovered. The 48%
+       utilization goal of ``quagga_lsc_strip_spare`` in the sign-off and
+       in ``make spare-floorplan``. ``make spare-manifest`` on a second build
+       from a clean checkout, which must match the base-layer manifest of
+       the first cell for cell.
+   * - DR-22
+     - ``make signoff`` rebuilds every revision, so the frozen start of a
+       later metal-only change would be the layout of this release that the
+       same run has just built. A shared setting or a tool update that
+       changes one sizing choice rebuilds it with other base layers, the
+       ``base_layers`` check still passes against that copy, and the record
+       check (main figures within 2%) does not see the difference.
+     - serious
+     - The release run of 1.2 writes a base-layer manifest of
+       ``quagga_lsc_strip_spare`` into the run records: every instance, fill
+       and taps included, with its master, place and orientation, sorted by
+       name. Every later build compares its rebuilt final layout with the
+       manifest and stops on any difference. ``make spare-signoff`` runs
+       nothing else when they differ.
+     - ``make spare-manifest``, which also runs on a copy of the final
+       layout with one released cell moved and must fail there.
+   * - DR-23
+     - The chain rule of the floorplan check takes every scan flop as one
+       that must be in a chain, so the spare flops would fail it. It runs
+       only on the placed layout, so release 1.1's spread of 1,774 to 2,160
+       flops went unchecked.
+     - minor
+     - Spare flops are counted apart, and the chain rule runs on the routed
+       final layout of the new revision, with the chain list held to the
+       routed nets through buffers and hold cells.
+     - ``make spare-chains`` on ``quagga_lsc_strip_spare``, within 10%. It
+       must fail on a copy with a spare flop stitched into chain 1 and on a
+       chain list with a fifth of chain 1 moved to chain 2.
+   * - DR-24
+     - A full restitch rewires about 12,850 scan nets on a routed database
+       with thin margins, while within 10% needs only the longest chain at
+       no more than 1.1 times the shortest.
+     - minor
+     - Only the fewest neighbouring bands around the longest chain that
+       reach 1.07 once evened out are evened out. A run of flops moves
+       between neighbouring chains by exchanging the scan inputs of two
+       pairs of successors at flops that share a leaf net, shortest runs
+       first. On release 1.1's layout this takes 3 moves and rewires 12 scan
+       inputs, and chains 1 to 7 go from 1,774 to 2,160 flops to 1,774 to
+       1,895 (1.068).
+     - ``make spare-scan``, a shift through every chain on the final
+       netlist, and the count of rewired scan inputs in the ECO record of
+       run r17.
+   * - DR-25
+     - "No worse than release 1.1" to the picosecond can fail on rerouting
+       alone.
+     - minor
+     - The margins are release 1.1's figures less 10 ps: setup at ss at
+       least +0.016 ns, hold at ff at least +0.010 ns and core skew at ss at
+       most 0.574 ns.
+     - The sign-off slack figures of ``quagga_lsc_strip_spare`` and the core
+       skew at ss from ``make spare-skew``, read against these margins.

@@ -269,6 +269,63 @@ ff                        1.877 / 1.921            1.952 / 1.987
 These figures come from the sign-off runs of r15 (release 1.0) and r16
 (release 1.1). ``link_clk`` moves by less than 0.01 ns.
 
+Release 1.2
+-----------
+
+The chip's floorplan took the strip, so the strip revision with the mask
+is the block that goes into the chip. Release 1.2 adds spare cells to it
+(Quagga-LSC specification, Spare cells) as a base-layer ECO on its released
+final layout, which gives ``quagga_lsc_strip_spare``. From release 1.2 on
+only this revision is carried forward. The other three revisions stay as
+released and are still rebuilt, unchanged.
+
+Chip integration sees these differences against the strip revision with
+the mask:
+
+- Ports, pins, pin order, outline, the supply grid and the points at which
+  the chip feeds it are the strip revision's, unchanged, and the pin order
+  file is the same. The function and the registers are those of release
+  1.1.
+- The released cells keep their places. Some are sized down in place to
+  make room for the spares, and the sign-off lists any released cell that
+  the ECO removes.
+- 21 clusters of spare cells are added. The cluster list
+  ``eco/spare/clusters.txt`` gives each cluster's number, its place in um
+  before legalization and the logic near it, west to east.
+- Each cluster's clock gate hangs on a released clock net through a tap
+  buffer of its own. The taps load released branches, so the timing views
+  of this revision must be used with its own layout.
+- Runs of flops move between neighbouring core chains, so that chains 1 to
+  7 hold 1,774 to 1,895 flops (1,774 to 2,160 in release 1.1) and the longest
+  is 1.068 times the shortest. Chain 0 keeps its 900 link-domain flops. The
+  spare flops are in no chain. The build writes the chain list
+  (``build/spare/scan_chains.txt``).
+- ``make handoff`` writes this revision's views into
+  ``build/flow/handoff/spare``, with the same names as the other sets
+  (Views).
+
+The release run of 1.2 writes a base-layer manifest of
+``quagga_lsc_strip_spare`` into ``runs/``
+(``quagga_lsc_strip_spare_manifest.txt``). It lists every instance, fill
+and taps included, with its master, place and orientation, sorted by name,
+and so records what the base masks of the chip hold. Every later build of
+the revision compares its rebuilt layout with the manifest before anything
+starts from it, and stops on any difference. A metal-only change is proved
+against that layout. The scripts and settings that build releases 1.0 to
+1.2 stay as they are from then on.
+
+Integration must keep the base layers as the manifest records them:
+
+- The spare cells and their clock buffers stay in the block. Their tie nets
+  (``spare_<NN>_low`` and ``spare_<NN>_high``) and open outputs must stay as
+  they are, because a later change in metal relies on them. Checks at the
+  chip's top that report unloaded outputs will list the spare cells, whose
+  outputs are open by design.
+- No chip-level step may resize, buffer, remove or move cells inside the
+  block.
+- Only views from a build that matches the manifest may be used. A rebuild
+  that differs from it is a different set of base layers.
+
 Views
 -----
 

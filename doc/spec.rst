@@ -373,3 +373,95 @@ total (flat)         13,322     24,463
 Release 1.1 adds 428 registers and 12 clock gates for the channel mask. Its
 patched netlist has 13,750 registers and 25,661 cells at synthesis (run
 r16).
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the strip revision with the mask, which
+gives ``quagga_lsc_strip_spare``. They let a change made after the base
+layers are fixed be built in metal and via layers alone. The function is
+that of release 1.1. No spare cell drives a load, and the layout is proved
+equivalent to release 1.1's patched netlist.
+
+Clusters
+~~~~~~~~
+
+The spares stand in 21 clusters, numbered 00 to 20 from west to east. Each
+of the 12 output groups has a cluster among its flops. The others sit at the
+input stage, the corner-turn and the AHB slave, and in the channels beside
+the input stage, under the frame-buffer row and at the east edge. No flop of
+the design may lie more than 500 um from its nearest cluster (428 um on
+release 1.1's layout, from which the places were chosen).
+
+Every cluster holds the cells below, named ``spare_<NN>_<cell>`` with the
+cluster's number NN. A cluster takes 141.4 um2 without its clock buffers.
+The cluster cells are dont_touch.
+
+============== ================= ======= =========================================
+cell           master            count   inputs
+============== ================= ======= =========================================
+gate           ``sdlclkp_1``     1       ``GATE`` low, ``SCE`` on ``scan_en``,
+                                         ``CLK`` from the cluster's clock buffers
+flop0, flop1   ``sdfrtp_1``      2       ``CLK`` on the gate's output, ``D``,
+                                         ``SCD`` and ``SCE`` low, ``RESET_B`` high
+inv0, inv1     ``inv_2``         2       low
+nand0, nand1   ``nand2_1``       2       low
+nor0, nor1     ``nor2_1``        2       low
+mux            ``mux2_1``        1       low
+aoi            ``a21oi_1``       1       low
+oai            ``o21ai_1``       1       low
+delay          ``dlygate4sd3_1`` 1       low
+diode          ``diode_2``       1       low
+tie            ``conb_1``        1       drives ``spare_<NN>_low`` and
+                                         ``spare_<NN>_high``
+============== ================= ======= =========================================
+
+Every tied input is on the cluster's own tie nets, ``spare_<NN>_low`` and
+``spare_<NN>_high``. The gate's output net is ``spare_<NN>_gclk``. Every
+output but the tie cell's and the gate's is left open.
+
+Spare clocks
+~~~~~~~~~~~~
+
+Each cluster's gate is clocked from a ``clkbuf_4`` (``spare_<NN>_clock0``)
+that taps a clock net with no clock gate above it. The tap is the latest
+point near the cluster whose arrival, with the expected delay of the spare
+branch, does not pass the median flop latency. Delay buffers (``clkbuf_1`` or
+``clkbuf_2``, ``spare_<NN>_clock1`` on) follow at the cluster as needed. The
+spare flops are balanced to within 0.03 ns of the median flop latency of
+their clock at ss, so they sit inside the 0.6 ns skew window and a change
+that uses one needs no clock buffer. The tap buffer keeps the run to the
+cluster off the released net.
+
+Most clusters tap the ``core_clk`` tree. A cluster whose 40 nearest flops
+are mostly on ``link_clk`` taps the ``link_clk`` tree instead, which two
+clusters in the north-west do, and its flops then belong to the link
+domain.
+
+The gate's test enable is on the ``scan_en`` net of the nearest released
+clock gate. In functional use the enable and ``scan_en`` are low, so the
+spare flops' clock is stopped, and timing sees no clock there. In scan shift
+the gate opens and the spare flops load their tied-low data. The skew check
+times the spare flops with ``scan_en`` free, as they will run once used.
+
+The spare flops are in no scan chain, and the chain check counts them
+apart. They have no data paths and no reset, and their state reaches
+nothing because their outputs are open.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A change that uses spares leaves every cell with its master, place and
+orientation, and changes only metal and via layers:
+
+* A logic cell is brought into use by cutting its inputs off ``spare_<NN>_low``,
+  connecting them to the new nets, and connecting its output.
+* A flop is clocked by driving the gate's ``GATE`` input, from
+  ``spare_<NN>_high`` for a free-running clock or from an enable net. Its
+  data, scan and reset inputs are connected in metal as the change needs.
+  The flop may stay out of the chains with ``SCE`` low, or be stitched into
+  one through ``SCD`` and ``SCE``. An unused flop beside a used one shares
+  its gate and loads 0 on every clock.
+* A hold repair puts the delay cell in series with the failing path.
+* An antenna repair moves the diode off ``spare_<NN>_low`` onto the net
+  that breaks the rule.
