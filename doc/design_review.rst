@@ -273,13 +273,15 @@ spares must allow once the base layers are fixed.
        the base layers fixed, no buffer or delay cell can be added.
      - serious
      - Each cluster has its own clock gate with the enable tied low. A
-       ``clkbuf_4`` taps a clock net with no gate above it, and delay buffers
-       at the cluster bring the spare flops within 0.03 ns of the median
-       flop latency at ss. Clusters among link-domain flops tap the
-       ``link_clk`` tree instead. The skew check and the ECO's latency read
-       time the spare flops with ``scan_en`` free, as they will run once
-       used. Each cluster also holds a delay cell and an antenna diode for
-       repairs in metal.
+       ``clkbuf_4`` taps a clock net with no gate above it and not above
+       the latest core flops, and delay buffers at the cluster aim the spare
+       flops 0.05 ns ahead of the median flop latency at ss. The leaf-buffer
+       step after routing may buffer a spare gate's flops like any others.
+       Clusters among link-domain flops tap the ``link_clk`` tree instead.
+       The skew check and the ECO's latency read let the spare gates'
+       enables go in their own sessions and time the spare flops as they
+       will run once used. Each cluster also holds a delay cell and an
+       antenna diode for repairs in metal.
      - ``make spare-skew`` at ss, tt and ff with the spare flops among the
        registers, and the sign-off hold check at ff of
        ``quagga_lsc_strip_spare`` on the released paths whose branches the
@@ -287,8 +289,9 @@ spares must allow once the base layers are fixed.
        used spare is left to the sign-off of the change that uses it.
        ``make spare-early`` runs equivalence, structure, crossings and
        clocks on the placed spares before routing. Equivalence (6 of 6),
-       structure (7 of 7) and crossings (7 of 7) passed there, and the clocks
-       result is not yet in.
+       structure (7 of 7) and crossings (7 of 7) passed there. Clocks failed
+       on port skew only, because the clock nets that the taps joined had
+       lost their wires until routing (record of run r17).
    * - DR-21
      - 32 clusters of 128 um2 take the revision from 47.964% to 48.03%
        before any recovery. Release 1.1's sizing step is undone whole when
@@ -303,8 +306,9 @@ spares must allow once the base layers are fixed.
        order (most slack first, ties by name) and in batches of 1.2 times
        what is still missing. After each batch only the resized cells that
        come within 0.3 ns of failing setup, fall under 0.03 ns of hold or
-       break a slew or load limit go back, and the next batch makes up what
-       they gave. The fixed order gives the same result in every build.
+       leave less than a quarter of their net's slew or load limit go back,
+       and the next batch makes up what they gave. The fixed order gives the
+       same result in every build. A resized cell keeps its placement point.
      - ``make spare-area``, which states what the spares and their buffers
        take, what sizing had to recover and what it recovered. The 48%
        utilization goal of ``quagga_lsc_strip_spare`` in the sign-off and

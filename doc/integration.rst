@@ -306,7 +306,8 @@ the mask:
 
 The release run of 1.2 writes a base-layer manifest of
 ``quagga_lsc_strip_spare`` into ``runs/``
-(``quagga_lsc_strip_spare_manifest.txt``). It lists every instance, fill
+(``quagga_lsc_strip_spare_manifest.txt.gz``, compressed with no date). It
+lists every instance, fill
 and taps included, with its master, place and orientation, sorted by name,
 and so records what the base masks of the chip hold. Every later build of
 the revision compares its rebuilt layout with the manifest before anything

@@ -395,7 +395,8 @@ release 1.1's layout, from which the places were chosen).
 
 Every cluster holds the cells below, named ``spare_<NN>_<cell>`` with the
 cluster's number NN. A cluster takes 141.4 um2 without its clock buffers.
-The cluster cells are dont_touch.
+Every repair step of the layout flow holds the cluster cells (dont_touch),
+so no repair sizes, buffers or removes them.
 
 ============== ================= ======= =========================================
 cell           master            count   inputs
@@ -426,12 +427,14 @@ Spare clocks
 Each cluster's gate is clocked from a ``clkbuf_4`` (``spare_<NN>_clock0``)
 that taps a clock net with no clock gate above it. The tap is the latest
 point near the cluster whose arrival, with the expected delay of the spare
-branch, does not pass the median flop latency. Delay buffers (``clkbuf_1`` or
-``clkbuf_2``, ``spare_<NN>_clock1`` on) follow at the cluster as needed. The
-spare flops are balanced to within 0.03 ns of the median flop latency of
-their clock at ss, so they sit inside the 0.6 ns skew window and a change
-that uses one needs no clock buffer. The tap buffer keeps the run to the
-cluster off the released net.
+branch, does not pass the median flop latency. Nets above the latest core
+flops are not tapped. Delay buffers (``clkbuf_1`` or ``clkbuf_2``,
+``spare_<NN>_clock1`` on) follow at the cluster as needed, and the
+leaf-buffer step after routing may add a clock buffer between a gate and its
+flops. The spare flops are thus balanced against the median flop latency of
+their clock at ss and sit inside the skew window, so that a change that uses
+one needs no clock buffer. The tap buffer keeps the run to the cluster off
+the released net.
 
 Most clusters tap the ``core_clk`` tree. A cluster whose 40 nearest flops
 are mostly on ``link_clk`` taps the ``link_clk`` tree instead, which two
@@ -442,7 +445,8 @@ The gate's test enable is on the ``scan_en`` net of the nearest released
 clock gate. In functional use the enable and ``scan_en`` are low, so the
 spare flops' clock is stopped, and timing sees no clock there. In scan shift
 the gate opens and the spare flops load their tied-low data. The skew check
-times the spare flops with ``scan_en`` free, as they will run once used.
+lets the gates' enables go in its own session and times the spare flops as
+they will run once used.
 
 The spare flops are in no scan chain, and the chain check counts them
 apart. They have no data paths and no reset, and their state reaches
