@@ -44,7 +44,9 @@ puts [format "recover: utilization %.3f%% with the spares, %.0f um2 over the aim
 
 # CANDIDATES
 # Released data cells with a nanosecond of setup slack at ss step down one
-# drive in place, where the smaller cell is no wider. Clock, delay, tie and
+# drive in place, where the smaller cell is narrower. Cells that break the
+# npc.2 rule beside some neighbours are not taken, since no legalization
+# pads them here: 79 and2_1 became and2_0, and three of them failed DRC. Clock, delay, tie and
 # spare cells keep their sizes. The most slack goes first, and the order is
 # fixed by name within a picosecond, so every build takes the same cells.
 set candidate_slack 1.0                 ;# ns at ss
@@ -67,7 +69,8 @@ foreach inst [$block getInsts] {
     foreach lower {0 1 2 3 4 6 8 12 16} {
         if {$lower >= $drive} break
         set lower_master [$db findMaster sky130_fd_sc_hd__${stem}_$lower]
-        if {$lower_master ne "NULL" && [$lower_master getWidth] <= [$master getWidth]} {
+        if {$lower_master ne "NULL" && [$lower_master getWidth] < [$master getWidth]
+                && [$lower_master getName] ni $npc_padded_cells} {
             set smaller $lower_master
         }
     }
