@@ -41,7 +41,14 @@ $(eval $(call spare_stage,1_spare,$(SPARE_START_FILES) eco/spare/chains.py eco/s
 $(eval $(call spare_stage,2_repair,$(SPARE_BUILD)/1_spare.odb $(SPARE_START_FILES) eco/mask/parasitics.py,eco/spare/recover.tcl))
 $(eval $(call spare_stage,3_route,$(SPARE_BUILD)/2_repair.odb,eco/mask/route.tcl))
 $(eval $(call spare_stage,4_skew,$(SPARE_BUILD)/3_route.odb eco/strip/clock_latencies.tcl,eco/mask/skew.tcl))
-$(eval $(call spare_stage,5_hold,$(SPARE_BUILD)/4_skew.odb,eco/mask/hold.tcl))
+
+# The hold stage ends with a slew pass on the kit's extraction.
+spare_inputs_5_hold = $(SPARE_BUILD)/4_skew.odb eco/mask/hold.tcl eco/spare/electrical.tcl eco/spare/slew_read.tcl $(SPARE_COMMON)
+spare_command_5_hold = $(SPARE_ENV) $(RUN_LAYOUT) eco/mask/hold.tcl && $(SPARE_ENV) $(RUN_LAYOUT) eco/spare/electrical.tcl
+$(SPARE_BUILD)/5_hold.odb: $(SPARE_BUILD)/stamps/5_hold.sha256
+	$(SPARE_ENV) $(RUN_LAYOUT) eco/mask/hold.tcl > $(SPARE_BUILD)/5_hold.log 2>&1 || (tail -20 $(SPARE_BUILD)/5_hold.log; exit 1)
+	$(SPARE_ENV) $(RUN_LAYOUT) eco/spare/electrical.tcl > $(SPARE_BUILD)/5_electrical.log 2>&1 || (tail -20 $(SPARE_BUILD)/5_electrical.log; exit 1)
+
 $(eval $(call spare_stage,6_fill,$(SPARE_BUILD)/5_hold.odb,eco/mask/fill.tcl))
 
 # FINAL VIEWS
