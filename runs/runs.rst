@@ -170,3 +170,21 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers on all four
      - base 45.96%, strip 47.70%, base with mask 46.28%, strip with mask 47.96%
+   * - r17 spare-cell ECO of release 1.2, first sign-off (commit e983c80, sized and2_0)
+     - e983c80
+     - ``quagga_lsc_strip_spare`` signed off: 29 passed, DRC failed on 3 npc.2 markers at resized ``and2_0`` cells, record not written
+     - +0.072 (sign-off, ss)
+     - 0
+     - +0.020 (sign-off, ff)
+     - 0
+     - 3 npc.2 markers
+     - 47.960%
+   * - r17 second sign-off (commit 1733faf, no and2_0)
+     - 1733faf
+     - 29 passed, DRC clean; electrical failed on one clock-gate enable pin at 1.532 ns (limit 1.5) at ss
+     - +0.072 (sign-off, ss)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0 DRC markers
+     - 47.958%
