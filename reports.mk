@@ -89,7 +89,7 @@ report-clock-tree:
 # the mode and corner (mode_corner, or corner for the tree). A session that
 # fails leaves no report behind, since make deletes it on the error.
 report_word = $(word $(1),$(subst _, ,$(2)))
-report_env = FLOW_BUILD=$(build_$(1)) FINAL_DEF=$(final_$(1))/$(TOP).def
+report_env = FLOW_BUILD=$(build_$(1)) FINAL_DEF=$(final_$(1))/$(TOP).def $(if $(filter spare,$(1)),SPARE_CLOCKS=1)
 
 define report_sessions
 $$(REPORTS)/paths_$(1)_%.txt: FORCE

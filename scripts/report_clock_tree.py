@@ -333,13 +333,14 @@ def main():
                 words = line.split("\t")
                 if words[0] == "sink":
                     theirs[(words[1], words[2])] = float(words[3])
+            # Sign-off sees no clock at the spare flops, whose gates' enables are tied low.
             ours = {(clock, sink["pin"]): sink["latency"] for clock in ("core_clk", "link_clk")
-                    for sink in corners[corner][clock]["sinks"]}
+                    for sink in corners[corner][clock]["sinks"] if not sink["pin"].startswith("spare_")}
             common = [key for key in ours if key in theirs]
             difference = max((abs(ours[key] - theirs[key]) for key in common), default=0.0)
             worst_difference = max(worst_difference, difference)
-            text.append(f"  {CORNERS[corner]}: {len(common)} of {len(ours)} registers, largest difference "
-                        f"{difference:.4f} ns")
+            text.append(f"  {CORNERS[corner]}: {len(common)} of {len(ours)} registers other than spare flops, "
+                        f"largest difference {difference:.4f} ns")
             if len(common) != len(ours):
                 worst_difference = float("inf")
         text.append("")

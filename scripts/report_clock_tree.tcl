@@ -25,6 +25,16 @@ set dbu [$block getDbUnitsPerMicron]
 # The SPEF is read again after the SDC, as in scripts/report_paths.tcl.
 read_spef $spef
 set ::clock_tree_built 1
+# Spare flops sit behind clock gates whose enables are tied low. With
+# SPARE_CLOCKS set, the enables are let go, so that the spare flops are
+# reported as once in use.
+if {[info exists ::env(SPARE_CLOCKS)]} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_gate [$inst getName]]} {
+            [$inst findITerm GATE] disconnect
+        }
+    }
+}
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
