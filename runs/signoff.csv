@@ -63,3 +63,19 @@ quagga_lsc_strip_mask,setup_slack_ns,0.025612
 quagga_lsc_strip_mask,synth_cells,25661
 quagga_lsc_strip_mask,timed_endpoints,64196
 quagga_lsc_strip_mask,wire_length_um,4.12401e+06
+quagga_lsc_strip_spare,bench_frame_input_cycles,1024
+quagga_lsc_strip_spare,bench_slot_cycles,1152
+quagga_lsc_strip_spare,bench_subframe_cycles,18432
+quagga_lsc_strip_spare,cell_area_um2,573604
+quagga_lsc_strip_spare,core_area_um2,6.15838e+06
+quagga_lsc_strip_spare,die_area_um2,6.30358e+06
+quagga_lsc_strip_spare,excepted_endpoints,348
+quagga_lsc_strip_spare,exceptions,12
+quagga_lsc_strip_spare,hold_slack_ns,0.019116
+quagga_lsc_strip_spare,max_delays_ns,72.5
+quagga_lsc_strip_spare,period_ns,12.5
+quagga_lsc_strip_spare,power_mw,88.3732
+quagga_lsc_strip_spare,setup_slack_ns,0.072752
+quagga_lsc_strip_spare,synth_cells,25661
+quagga_lsc_strip_spare,timed_endpoints,64196
+quagga_lsc_strip_spare,wire_length_um,4.14535e+06
