@@ -188,3 +188,12 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers
      - 47.958%
+   * - r18 release run of release 1.2: make signoff of all five revisions, reruns of two, release bars of the spare revision, views, reports
+     - f3514f6
+     - spare layout equal to the committed base-layer manifest; ``quagga_lsc_strip``, ``quagga_lsc_strip_mask`` and ``quagga_lsc_strip_spare`` SIGNOFF PASS in make signoff (exit 2: the sign-offs of ``quagga_lsc`` and ``quagga_lsc_mask`` were killed for memory); both SIGNOFF PASS when rerun on the same build; ``quagga_lsc_strip_spare`` SIGNOFF PASS under ``--release`` (31 checks); every own check passed; views check passed on all five
+     - +0.625, +0.574, +0.050, +0.026, +0.073 strip with spares (sign-off, ss)
+     - 0
+     - +0.040, +0.044, +0.010, +0.020, +0.019 (sign-off, ff)
+     - 0
+     - 0 DRC markers on all five
+     - strip with spares 47.958%
