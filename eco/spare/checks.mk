@@ -95,3 +95,18 @@ spare-checks:
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check FAILED"; }; \
 	done; \
 	exit $$failed
+
+# SPARE CLOCK-PIN SLEW
+# Sign-off's clock-pin slew rule at the typical corner, on the spare flops
+# with their gates let go. The bad case holds them to 100 ps, which the
+# spare flops of release 1.2 exceed.
+SPARE_CLOCK_SLEW = FLOW_BUILD=$(SPARE_BUILD) FINAL_DEF=$(SPARE_FINAL)/$(TOP).def SLEW_SPEF=$(SPARE_CASES)/clock_slew_tt.spef \
+	openroad -no_splash -threads $(THREADS) -exit eco/spare/clock_slew.tcl
+SPARE_CHECK_TARGETS += spare-clock-slew
+
+.PHONY: spare-clock-slew
+spare-clock-slew: $(SPARE_FINAL)/$(TOP).def eco/spare/clock_slew.tcl
+	@mkdir -p $(SPARE_CASES)
+	$(SPARE_CLOCK_SLEW) > $(SPARE_BUILD)/clock_slew.log 2>&1; status=$$?; grep -E "^(pass|FAIL|read)" $(SPARE_BUILD)/clock_slew.log; exit $$status
+	! REUSE_SPEF=1 SLEW_LIMIT=0.100 $(SPARE_CLOCK_SLEW) > $(SPARE_CASES)/clock_slew_strict.log 2>&1
+	grep -q "^FAIL tt: spare flop clock-pin slew" $(SPARE_CASES)/clock_slew_strict.log
