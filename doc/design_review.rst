@@ -283,7 +283,9 @@ spares must allow once the base layers are fixed.
        will run once used. Each cluster also holds a delay cell and an
        antenna diode for repairs in metal.
      - ``make spare-skew`` at ss, tt and ff with the spare flops among the
-       registers, and the sign-off hold check at ff of
+       registers, ``make spare-clock-slew`` (sign-off's clock-pin slew rule
+       at tt on the spare flops, with their gates let go), and the sign-off
+       hold check at ff of
        ``quagga_lsc_strip_spare`` on the released paths whose branches the
        taps load. The spare flops have no data paths, so a hold path into a
        used spare is left to the sign-off of the change that uses it.

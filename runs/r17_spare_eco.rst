@@ -125,8 +125,15 @@ final       +0.054    +0.032
 A read of the final DEF in OpenROAD at tt with the nominal rules, with the
 spare gates' enables let go, gave a worst clock slew of 66.7 ps at the spare
 flops (``spare_06_flop0``) and 56.9 ps at the spare gates, against 150 ps.
-Sign-off's clock slew check does not see these pins, since the enables are
-tied low, and no committed check repeats this read.
+The script of that read was not kept. The check that later took its place,
+``make spare-clock-slew`` (``eco/spare/clock_slew.tcl``), read 139.0 ps at
+the same flop and 155.4 ps at the spare gates (``spare_14_gate``) on the
+development build of f3514f6, and its read of the released flops, 135.5 ps
+over 13,750 pins at ``u_frame_buffer.rd_valid``, equals sign-off's clock
+slew figure, pin and count. The 66.7 ps read is therefore withdrawn. The
+spare flops pass the 150 ps limit with 11 ps to spare; sign-off's rule
+judges register clock pins, so the gates' 155.4 ps is a read, as are the
+released clock gates' (337.6 ps at the worst).
 
 Trials
 ------
