@@ -197,3 +197,12 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers on all five
      - strip with spares 47.958%
+   * - r19 release run of release 1.2: one make signoff of all five revisions, release bars of the spare revision, views
+     - 25da956
+     - every final DEF equal to r18's; spare layout equal to the committed base-layer manifest; make signoff exit 0 with SIGNOFF PASS on all five and every own check passed, spare flop clock-pin slew check included; ``quagga_lsc_strip_spare`` SIGNOFF PASS under ``--release`` (31 checks); views check passed on all five
+     - +0.625, +0.574, +0.050, +0.026, +0.073 strip with spares (sign-off, ss)
+     - 0
+     - +0.040, +0.044, +0.010, +0.020, +0.019 (sign-off, ff)
+     - 0
+     - 0 DRC markers on all five
+     - strip with spares 47.958%
