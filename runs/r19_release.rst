@@ -76,7 +76,8 @@ and no check left out::
 ``record`` found all 18 figures within 2% of ``runs/signoff.csv``, and
 ``goals`` held the utilization at 47.958% of at most 48%, the die area at
 6,303,575 um2 of at most 6,328,000, and the bench figures at 1,152, 18,432
-and 1,024 cycles. The four surviving mutants are those of earlier releases
+and 1,024 cycles. Every check's line of that run is in
+``r19_signoff_spare_release.txt``. The four surviving mutants are those of earlier releases
 (``runs/mutants.rst``).
 
 Own checks of the spare revision
