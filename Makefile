@@ -263,3 +263,4 @@ include eco/mask/mask.mk
 include eco/spare/spare.mk
 include flow/views.mk
 include reports.mk
+include eco/metal/metal.mk
