@@ -369,3 +369,85 @@ spares must allow once the base layers are fixed.
        most 0.574 ns.
      - The sign-off slack figures of ``quagga_lsc_strip_spare`` and the core
        skew at ss from ``make spare-skew``, read against these margins.
+
+Release 1.3 review
+------------------
+
+The precharge switch of release 1.3 was reviewed from its plan before the
+change was made, in the same way. The last column gives the tests and
+checks planned with the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - Core reset clears ``PRE_OFF`` and its shown copy, and row 0's slot
+       begins six cycles after ``core_rst_n`` rises, with its pulse in
+       cycles 1096 to 1143. The shown copy first loaded on the slot-end
+       strobe at cycle 1151, so a board that precharges its columns itself
+       got 48 cycles of ``chan_pre`` after power-up and after every
+       HRESETn, however early firmware wrote CTRL.
+     - serious
+     - The shown copy loads in every cycle outside the pulse, with the
+       inverse of ``chan_pre_next`` as its gate's enable. A pulse takes
+       the value that the bit had when it began and runs whole or not at
+       all. The specification gives the latest landing cycle that stops a
+       slot's own pulse.
+     - A bench run on the 1.3 copy that sets ``PRE_OFF`` in the first
+       cycle that the slave accepts after core reset and expects no pulse
+       in row 0's slot. A sweep of write landings across the cycles around
+       the pulse's start and end, setting and clearing the bit, with each
+       pulse checked whole.
+   * - DR-27
+     - The interface of releases 1.0 to 1.2 lets reserved bits ignore
+       writes, and the bench writes CTRL with 31 random bits beside
+       INPUT_EN while it checks ``chan_pre`` in every cycle. Under release
+       1.3 about half the seeds set ``PRE_OFF`` and fail from the next
+       pulse, and firmware that writes all ones into CTRL switches
+       precharge off on boards that need it.
+     - serious
+     - The interface and integration notes state that bit 1 is no longer
+       reserved in release 1.3 and must be written as intended. The
+       reserved bits of CTRL become 31:2. The bench writes bit 1 on
+       purpose, and the model follows the shown copy.
+     - The bench's CTRL writes with bits 31:2 random and bit 1 chosen, and
+       a read-back check of bits 31:2 as zero.
+   * - DR-28
+     - A list of spare pins onto released nets cannot express the change.
+       The gating term moves the port flop's data input off
+       ``chan_pre_next`` onto a new net driven by a spare NOR, a spare flop
+       that joins a chain moves the next flop's scan input, and
+       ``PRE_OFF`` reaches the shown copy on a net between two spare pins.
+       With the NOR's output on ``chan_pre_next`` the structure check
+       fails on a net with two drivers. Sign-off's functional session also
+       times no spare flop while its gate's enable is tied low, so the
+       flops on the two enabled gates become new clock sinks.
+     - minor
+     - The connection list gives instance, pin, old net, new net and reason
+       for each pin. Released pins may move, and new nets are named. The
+       script that applies the list checks that the netlist difference
+       from the start equals it. The frozen check runs in the pre-route
+       trial, and the newly clocked spare flops are its only clock-tree
+       exception, listed by name.
+     - ``make metal-list-check``, which must fail on a list with one row
+       left out. ``make metal-early``, the pre-route trial of equivalence,
+       structure, crossings and the frozen check.
+   * - DR-29
+     - ``quagga_lsc_strip_spare`` takes its design and ``files.synth``
+       from release 1.1's patched copy in the build folder. The 1.3 patch
+       applied there made the RTL, bench and equivalence checks of the
+       spare revision in the same ``make signoff`` compare the 1.2 layout
+       with the RTL of 1.3.
+     - minor
+     - The 1.3 patch is applied to a copy in a folder of its own and
+       synthesized there. Release 1.1's copy stays as it is.
+     - ``make metal-synth``, which applies the patch to a copy in
+       ``build/metal/src`` and synthesizes it there. ``make signoff`` with
+       all six configurations passing in one run, releases 1.0 to 1.2 with
+       the same final DEFs as release 1.2's run.

@@ -327,6 +327,44 @@ Integration must keep the base layers as the manifest records them:
 - Only views from a build that matches the manifest may be used. A rebuild
   that differs from it is a different set of base layers.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a switch that turns the column precharge strobe off
+(Quagga-LSC specification, Precharge switch). The block delivered is
+``quagga_lsc_strip_metal``, a metal-only change of
+``quagga_lsc_strip_spare`` built from its spare cells. No cell is added,
+removed, resized or moved, fill and taps included, and only metal and via
+layers change. Before the change starts from it, the build compares the
+rebuilt spare revision with the base-layer manifest of release 1.2 and
+stops on any difference.
+
+Chip integration sees these differences against release 1.2:
+
+- The base layers, ports, pins, pin order, outline, supply grid and clock
+  tree are those of ``quagga_lsc_strip_spare``, and the pin order file is
+  the same. The rules above on the base layers hold for this revision too.
+- CTRL gains bit 1, ``PRE_OFF`` (Quagga-LSC interface, Address map).
+- Two spare flops and a few spare gates are brought into use. The clock
+  gates of the two flops now have their enables driven, so these flops
+  take clock edges where release 1.2 had none. The spares that the change
+  leaves unused keep their tie nets and open outputs.
+- The two used flops join the nearest core chains in metal, so the chains
+  hold two flops more than in release 1.2.
+- Only the nets that the change touches are routed again. The timing views
+  of this revision must be used with its own layout.
+
+Firmware must treat bit 1 of CTRL as a live bit on this revision. Boards
+whose sink bank precharges its columns itself set it. Every other board
+must keep it 0, and firmware must not write ones into bit 1 as a reserved
+bit (for example 0xFFFF_FFFF into CTRL), which releases 1.0 to 1.2 allowed.
+
+Core reset clears ``PRE_OFF``, so ``chan_pre`` pulses after reset until
+firmware sets it. Row 0's slot begins six ``core_clk`` cycles after
+``core_rst_n`` is released. A write to CTRL whose data phase ends by the
+edge that begins cycle 1093 of that slot stops its pulse, the first one
+after reset. Later writes act from the slot that the specification gives.
+
 Views
 -----
 

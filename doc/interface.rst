@@ -82,7 +82,8 @@ ERROR                                     1 (two-cycle response)
 A read always returns the value left by every earlier write, including a write
 whose data phase is the read's address phase. Writes take effect in order.
 Reserved bits read as 0 and ignore writes. Writes to read-only registers are
-ignored and get OKAY.
+ignored and get OKAY. Note that bit 1 of CTRL is reserved only in the
+revisions of releases 1.0 to 1.2 (see Address map).
 
 Address map
 ~~~~~~~~~~~
@@ -90,7 +91,8 @@ Address map
 ======================= ============ ==== ===============================================
 address                 name         type contents
 ======================= ============ ==== ===============================================
-0x0000                  CTRL         rw   bit 0 INPUT_EN, reset 0
+0x0000                  CTRL         rw   bit 0 INPUT_EN, reset 0; bit 1 PRE_OFF,
+                                          reset 0 (release 1.3 only)
 0x0004                  STATUS       ro   bit 0 FRONT_VALID, bit 1 FRAME_WAITING,
                                           bit 2 FRONT_BANK, bits 13:8 SUBFRAME
 0x0008                  FRAME_COUNT  ro   bits 15:0 frames swapped in since core reset,
@@ -113,6 +115,15 @@ Every other address is unmapped.
 
 * INPUT_EN holds ``pix_ready`` low while it is 0. Clearing it in the middle of a
   frame pauses that frame, which goes on when it is set again.
+* PRE_OFF set holds ``chan_pre`` low for whole pulses, from the pulse that
+  the specification gives for the cycle in which the write lands
+  (Quagga-LSC specification, Precharge switch). A read returns the
+  register, not the copy that is shown.
+* Bit 1 of CTRL is reserved in the revisions of releases 1.0 to 1.2, where
+  the reserved bits of CTRL are 31:1. In release 1.3 it is no longer
+  reserved, and the reserved bits are 31:2. Firmware must write bit 1 as
+  intended, because a write of all ones to CTRL, which the older revisions
+  take as INPUT_EN set, switches precharge off in release 1.3.
 * FRONT_VALID is set by the first swap after core reset. FRAME_WAITING is high
   while a complete frame waits in the back bank. FRONT_BANK is the bank that is
   shown. SUBFRAME is the subframe counter s.
@@ -152,6 +163,10 @@ CHAN_MASK write followed by a core reset, at any        every CHAN_MASK register
 distance                                               reset and every channel is unmasked
 CHAN_MASK write sampled in the first cycles after      held with wait states and performed once the
 core reset, while the core is still in reset           core has left reset
+PRE_OFF write that lands while a ``chan_pre`` pulse    the pulse runs whole, and the new value acts
+runs (release 1.3)                                     from the next slot's pulse
+CTRL write followed by a core reset, at any distance   PRE_OFF reads 0 after the reset, and row 0's
+(release 1.3)                                          pulse runs unless PRE_OFF is set again in time
 Frame completed before cycle 1148 of row 14's slot     shown from the next subframe
 ====================================================== ===========================================
 

@@ -76,6 +76,8 @@ During a cycle c of the slot of row r in subframe s:
   and everywhere while no frame has been swapped in since core reset.
 * ``row_dis`` is high for c in 1028 to 1091 (64 cycles) and low otherwise.
 * ``chan_pre`` is high for c in 1096 to 1143 (48 cycles) and low otherwise.
+  In release 1.3 this holds while ``PRE_OFF`` is clear (see Precharge
+  switch).
 
 So each LED is on for exactly H + L[k(s)] cycles in subframe s, and for G cycles
 over a frame, counted from the subframe in which the frame is swapped in. At
@@ -124,6 +126,47 @@ Core reset clears the writable bits. The active copy has no reset. It is
 loaded at the end of every slot, including the slots before the first swap,
 in which the front-valid rule holds every enable low. The link reset touches
 neither copy.
+
+Precharge switch
+~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a switch for the precharge strobe, for boards whose sink
+bank precharges its columns itself. It is built in metal from the spare
+cells (see Spare cells) and gives the revision ``quagga_lsc_strip_metal``.
+Bit 1 of CTRL, ``PRE_OFF``, holds ``chan_pre`` low while it is set. With
+``PRE_OFF`` clear every port behaves as in release 1.2, cycle for cycle.
+The revisions of releases 1.0 to 1.2 have no switch, and bit 1 of CTRL is
+reserved there.
+
+The switch acts on whole pulses. The scheduler drives an internal strobe,
+``chan_pre_next``, which is high one cycle ahead of ``chan_pre``. A shown
+copy of ``PRE_OFF`` beside the ``chan_pre`` port flop has the inverse of
+``chan_pre_next`` as its load enable, so it loads in every cycle outside
+the pulse. The port flop takes the AND of ``chan_pre_next`` and the
+inverse of the shown copy. A pulse therefore takes the value that the bit
+had when it began, and runs its 48 cycles or not at all. A read of CTRL
+returns the register, not the shown copy.
+
+A write to CTRL whose data phase ends on the rising edge E that begins
+cycle c of a slot goes through these steps:
+
+* The register loads at edge E+1, and reads back the new value from then
+  on.
+* The shown copy loads at E+2, unless ``chan_pre_next`` was high in the
+  cycle before E+2. It then loads at the edge that ends the pulse (the
+  edge that begins cycle 1144).
+* ``chan_pre`` rises at the edge that begins cycle 1096, from
+  ``chan_pre_next`` in cycle 1095, so the shown copy must have loaded by
+  the edge that begins cycle 1095. This needs E+3 to be at most the edge
+  that begins cycle 1096.
+
+The write therefore takes effect on that slot's pulse (cycles 1096 to
+1143) when c is at most 1093, and from the next slot's pulse when c is
+1094 to 1151. This holds in both directions, for setting and for clearing
+the bit. A write never cuts a pulse short or starts one part way.
+
+Core reset clears the register and its shown copy, so the rule above holds
+for the first pulse after reset too. The link reset touches neither.
 
 Frame buffer and bank swap
 --------------------------
@@ -287,12 +330,13 @@ when it reads that mark, in order with the pixels before it.
 ======================= ==================================================================
 reset                   effect
 ======================= ==================================================================
-``core_rst_n`` alone    Display stops, all outputs low. Control registers cleared (INPUT_EN
-                        0), tables set to identity, FIFO emptied, frame in progress and a
-                        frame waiting for a swap dropped, front-valid cleared. ``pix_ready``
-                        falls within three ``link_clk`` cycles. After release, the slot,
-                        row and subframe counters start from slot 0 of row 0, subframe 0.
-                        Gain SRAM contents are kept.
+``core_rst_n`` alone    Display stops, all outputs low. Control registers cleared
+                        (INPUT_EN 0, and in a revision with the precharge switch
+                        ``PRE_OFF`` 0 with its shown copy), tables set to identity, FIFO
+                        emptied, frame in progress and a frame waiting for a swap dropped,
+                        front-valid cleared. ``pix_ready`` falls within three ``link_clk``
+                        cycles. After release, the slot, row and subframe counters start
+                        from slot 0 of row 0, subframe 0. Gain SRAM contents are kept.
 ``link_rst_n`` alone    ``pix_ready`` falls within three ``link_clk`` cycles. Pixels taken
                         in those cycles, before the synchronizer has seen the reset, still
                         enter the FIFO; later ones are discarded. The frame in progress when
@@ -379,9 +423,9 @@ Spare cells
 
 Release 1.2 adds spare cells to the strip revision with the mask, which
 gives ``quagga_lsc_strip_spare``. They let a change made after the base
-layers are fixed be built in metal and via layers alone. The function is
-that of release 1.1. No spare cell drives a load, and the layout is proved
-equivalent to release 1.1's patched netlist.
+layers are fixed be built in metal and via layers alone. The function of
+this revision is that of release 1.1. No spare cell drives a load in it,
+and its layout is proved equivalent to release 1.1's patched netlist.
 
 Clusters
 ~~~~~~~~
@@ -442,13 +486,13 @@ clusters in the north-west do, and its flops then belong to the link
 domain.
 
 The gate's test enable is on the ``scan_en`` net of the nearest released
-clock gate. In functional use the enable and ``scan_en`` are low, so the
-spare flops' clock is stopped, and timing sees no clock there. In scan shift
-the gate opens and the spare flops load their tied-low data. The skew check
-lets the gates' enables go in its own session and times the spare flops as
-they will run once used.
+clock gate. In functional use an unused gate's enable and ``scan_en`` are
+low, so its spare flops' clock is stopped, and timing sees no clock there.
+In scan shift the gate opens and the unused spare flops load their tied-low
+data. The skew check lets the gates' enables go in its own session and
+times the spare flops as they will run once used.
 
-The spare flops are in no scan chain, and the chain check counts them
+Unused spare flops are in no scan chain, and the chain check counts them
 apart. They have no data paths and no reset, and their state reaches
 nothing because their outputs are open.
 
@@ -469,3 +513,20 @@ orientation, and changes only metal and via layers:
 * A hold repair puts the delay cell in series with the failing path.
 * An antenna repair moves the diode off ``spare_<NN>_low`` onto the net
   that breaks the rule.
+
+Spares used in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first change built from the spares (see Precharge
+switch). It takes two spare flops and a few gates:
+
+* one flop holds ``PRE_OFF``, at the AHB slave's cluster (cluster 11);
+* one flop holds the shown copy, at a cluster near the ``chan_pre`` port
+  flop;
+* a few gates drive the shown copy's gate enable, the read-back of bit 1
+  and the port flop's input.
+
+The used flops take the core reset, like the registers they hold, and join
+the nearest scan chain in metal. Their gates' test enables stay on
+``scan_en``. The exact list of connections is kept with the ECO in
+``eco/metal/`` and with its record in ``runs/``.
