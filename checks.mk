@@ -3,10 +3,10 @@ include tools/simulation.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts
 # them, so that one log shows every miss.
-CHECK_STEPS := function mask-function spare-lock place equivalence early floorplan four-state
+CHECK_STEPS := function mask-function spare-lock metal-function place equivalence early floorplan four-state
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: check check-function check-mask-function check-spare-lock check-place check-equivalence check-early check-four-state
+.PHONY: check check-function check-mask-function check-spare-lock check-metal-function check-place check-equivalence check-early check-four-state
 
 check:
 	@passed=0; failed=0; \
@@ -31,6 +31,10 @@ check-mask-function: mask-source
 # files and limits are checked here.
 check-spare-lock:
 	signoff run signoff/$(TOP)_strip_spare.toml --only lock --out build/signoff-spare-lock
+
+# The metal-only revision's RTL and bench are the 1.3 copy's.
+check-metal-function: metal-source
+	signoff run signoff/$(TOP)_strip_metal.toml --only lock,design,bench --out build/signoff-metal-function
 
 check-place: place
 

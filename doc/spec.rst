@@ -518,15 +518,24 @@ Spares used in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 is the first change built from the spares (see Precharge
-switch). It takes two spare flops and a few gates:
+switch). It takes eight cells of two clusters:
 
-* one flop holds ``PRE_OFF``, at the AHB slave's cluster (cluster 11);
-* one flop holds the shown copy, at a cluster near the ``chan_pre`` port
-  flop;
-* a few gates drive the shown copy's gate enable, the read-back of bit 1
-  and the port flop's input.
+========== ============================ ==========================================
+cluster    cells                        function
+========== ============================ ==========================================
+11         ``gate``, ``flop0``          ``PRE_OFF``, loaded with INPUT_EN on a CTRL
+                                        write (enable ``u_ahb.control_write``)
+11         ``nand0``, ``mux``           bit 1 of the read data, ``PRE_OFF`` on a
+                                        read of CTRL
+12         ``inv0``, ``gate``,          the shown copy, loaded while
+           ``flop0``                    ``chan_pre_next`` is low
+12         ``nor0``                     the data of the ``chan_pre`` port flop,
+                                        ``chan_pre_next`` and not the shown copy
+========== ============================ ==========================================
 
-The used flops take the core reset, like the registers they hold, and join
-the nearest scan chain in metal. Their gates' test enables stay on
-``scan_en``. The exact list of connections is kept with the ECO in
-``eco/metal/`` and with its record in ``runs/``.
+The used flops take the core reset of the registers beside them and join
+the nearest scan chain in metal (``spare_11_flop0`` in chain 4,
+``spare_12_flop0`` in chain 5). Their gates' test enables stay on
+``scan_en``. The second flop of each enabled gate now takes clock edges
+and loads its tied-low data. The connection list is
+``eco/metal/connections.txt``, and 307 spare cells remain.

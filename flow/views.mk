@@ -10,9 +10,9 @@ library_corner_tt := tt_025C_1v80
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .v .lef .pins $(HANDOFF_CORNERS:%=_%.spef) \
 	$(HANDOFF_MODES:%=_%.sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(library_corner_$(corner)).lib))
 
-.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip handoff-spare
+.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip handoff-spare handoff-metal
 
-HANDOFF_REVISIONS := base strip mask_base mask_strip spare
+HANDOFF_REVISIONS := base strip mask_base mask_strip spare metal
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -43,11 +43,18 @@ sram_views_spare = $(foreach sram,$(SRAMS),$(SPARE_BUILD)/views/$(sram).lib $(SP
 session_spare = FLOW_BUILD=$(SPARE_BUILD) DIE_BOTTOM=$(STRIP_DIE_BOTTOM) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 common_spare = flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $(sram_views_spare)
 
+# The metal-only revision keeps everything of the spare revision but wires.
+METAL_BUILD ?= build/metal
+final_metal = $(METAL_BUILD)/final
+sram_views_metal = $(foreach sram,$(SRAMS),$(METAL_BUILD)/views/$(sram).lib $(METAL_BUILD)/views/$(sram).lef)
+session_metal = FLOW_BUILD=$(METAL_BUILD) DIE_BOTTOM=$(STRIP_DIE_BOTTOM) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+common_metal = flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $(sram_views_metal)
+
 # The final stage writes the SPEFs with the DEF, and the strip revision's
 # database too.
 $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef: $(FINAL)/$(TOP).def ;
 $(STRIP_FINAL)/$(TOP).odb $(STRIP_FINAL)/$(TOP)_ss.spef $(STRIP_FINAL)/$(TOP)_ff.spef: $(STRIP_FINAL)/$(TOP).def ;
-$(foreach folder,$(MASK_BUILD)/base $(MASK_BUILD)/strip $(SPARE_BUILD),$(folder)/final/$(TOP).odb $(folder)/final/$(TOP)_ss.spef \
+$(foreach folder,$(MASK_BUILD)/base $(MASK_BUILD)/strip $(SPARE_BUILD) $(METAL_BUILD),$(folder)/final/$(TOP).odb $(folder)/final/$(TOP)_ss.spef \
 	$(folder)/final/$(TOP)_ff.spef): %: $$(dir %)$(TOP).def ;
 
 # COPIES

@@ -309,7 +309,7 @@ def reads(layout, net, drivers):
     return reached
 
 
-def check_scan(report, layout, chains_path, settings, spares_always=False):
+def check_scan(report, layout, chains_path, settings, spares_always=False, joined=()):
     chains = {}
     for line in Path(chains_path).read_text().splitlines():
         chain, name = line.split()
@@ -317,12 +317,13 @@ def check_scan(report, layout, chains_path, settings, spares_always=False):
     count = int(settings["scan_chains"])
     faults = [] if sorted(chains) == list(range(count)) else [f"chains {sorted(chains)}, {count} wanted"]
     flops = {name for name, (master, *_rest) in layout.components.items() if re.match(r"sky130_fd_sc_hd__sdf", master)}
-    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX) and name not in joined}
     flops -= spares
+    faults = faults + [f"joined spare {name} is not in the layout" for name in sorted(set(joined) - flops)]
     listed = [name for chain in chains.values() for name in chain]
     faults += [f"{name} is a scan flop in no chain" for name in sorted(flops - set(listed))]
     spare_faults = [f"{name} is a spare cell in chain {chain}" for chain, order in sorted(chains.items())
-                    for name in order if name.startswith(SPARE_PREFIX)]
+                    for name in order if name.startswith(SPARE_PREFIX) and name not in joined]
     faults += [f"{name} is in {listed.count(name)} chain places" for name in sorted(set(listed)) if listed.count(name) > 1]
 
     net_of = {}
@@ -355,7 +356,8 @@ def check_scan(report, layout, chains_path, settings, spares_always=False):
     report.check("scan.chains", faults, ", ".join(f"{chain}:{len(order)}" for chain, order in sorted(chains.items())))
     if spares or spare_faults or spares_always:
         spare_faults += [] if spares else ["no spare flops in the layout"]
-        report.check("scan.spares", spare_faults, f"{len(spares)} spare flops, in no chain")
+        report.check("scan.spares", spare_faults, f"{len(spares)} spare flops, in no chain"
+                     + (f"; {len(joined)} joined" if joined else ""))
 
 
 def main():
@@ -370,13 +372,15 @@ def main():
     parser.add_argument("--utilization-limit", type=float, default=UTILIZATION_LIMIT)
     parser.add_argument("--chains-only", action="store_true",
                         help="only the scan chains, for a routed layout with spare flops")
+    parser.add_argument("--joined", action="append", default=[],
+                        help="a spare flop that a metal change joined to a chain")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     layout = Layout(args.def_file)
     report = Report()
     if args.chains_only:
-        check_scan(report, layout, args.chains, settings, spares_always=True)
+        check_scan(report, layout, args.chains, settings, spares_always=True, joined=set(args.joined))
         print(f"{report.failed} check(s) failed")
         return 1 if report.failed else 0
     sizes = read_lef_sizes(args.lef)

@@ -20,17 +20,15 @@ max = 48.0
 # FROZEN RELEASE
 # The precharge switch is a metal-only change on the final layout of the
 # strip revision with spare cells. Every cell, fill and tap keeps its master
-# and place, the clock tree keeps its cells and places, and only wires and
-# vias of changed nets may differ. The logic changes by spare cells taken
-# into use, and equivalence with the 1.3 netlist judges the function.
+# and place, and the clock tree keeps its cells, places and sinks: the spare
+# flops on the two gates whose enables the change drives were sinks of their
+# gates' outputs from release 1.2 on, and become timed without a change of
+# the tree. The check takes no exception, and refuses one that matches no
+# change (runs/r20_metal_eco.rst). Equivalence with the 1.3 netlist judges
+# the function.
 [frozen]
 start = "build/spare/final/quagga_lsc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-# BEGIN NEW CLOCK SINKS (written by eco/metal/frozen_except.py)
-except = [
-]
-# END NEW CLOCK SINKS
-reason = "the spare clock gates whose enables the change drives bring their spare flops onto the timed clock tree as new sinks"
 
 [[mode]]
 name = "func"

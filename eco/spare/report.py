@@ -154,8 +154,19 @@ def only_reaches(netlist, instance, pin, sinks):
                                       for load, load_pin in netlist.loads(output, (instance, "X")))
 
 
-def check_cluster(netlist, number, cells, faults):
-    """Ties, open outputs, clock and scan enable of one cluster; returns the gate's clock levels."""
+def read_used(path):
+    """The spare pins that a connection list takes into use, as {(instance, pin): net}."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and SPARE_NAME.match(words[0]) and len(words) >= 4:
+            used[(words[0], words[1])] = words[3]
+    return used
+
+
+def check_cluster(netlist, number, cells, faults, used):
+    """Ties, open outputs, clock and scan enable of one cluster; returns the gate's clock levels.
+    Pins that the connection list takes into use are held to it instead of to the ties."""
     prefix = f"spare_{number}_"
     tie = prefix + "tie"
     tie_nets = {pin: netlist.net_of.get((tie, pin)) for pin in ("HI", "LO")}
@@ -168,6 +179,10 @@ def check_cluster(netlist, number, cells, faults):
             continue
         for pin, direction in sorted(netlist.lef_pins.get(netlist.master(name), {}).items()):
             net = netlist.net_of.get((name, pin))
+            if (name, pin) in used:
+                if net != used[(name, pin)]:
+                    faults["used"].append(f"{name}/{pin} is on {net}, the connection list says {used[(name, pin)]}")
+                continue
             if direction == "OUTPUT":
                 if (cell, pin) != ("gate", "GCLK") and net is not None and netlist.loads(net, (name, pin)):
                     faults["outputs"].append(f"{name}/{pin} drives net {net}")
@@ -213,7 +228,9 @@ def main():
     parser.add_argument("--clusters", default="eco/spare/clusters.txt")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--used", help="connection list of a change that takes spares into use")
     args = parser.parse_args()
+    used = read_used(args.used) if args.used else {}
 
     clusters = read_clusters(args.clusters)
     layout = Layout(args.def_file)
@@ -223,7 +240,7 @@ def main():
 
     # CLUSTER CELLS
     members = {number: {} for number in clusters}
-    faults = {kind: [] for kind in ("names", "content", "ties", "outputs", "clock", "scan_en")}
+    faults = {kind: [] for kind in ("names", "content", "ties", "outputs", "clock", "scan_en", "used")}
     for name in sorted(layout.components):
         if not name.startswith("spare_"):
             continue
@@ -256,7 +273,7 @@ def main():
         places = [center(layout, sizes, name) for name in fixed]
         x = sum(place[0] for place in places) / len(places)
         y = sum(place[1] for place in places) / len(places)
-        levels = check_cluster(netlist, number, cells, faults)
+        levels = check_cluster(netlist, number, cells, faults, used)
         buffers = sum(1 for cell in cells if CLOCK_BUFFER.match(cell))
         rows.append((number, listed_x, listed_y, x, y, len(fixed), buffers, levels, serves))
 
@@ -274,6 +291,21 @@ def main():
     report.check("outputs", faults["outputs"], "every spare output open but GCLK")
     report.check("clock", faults["clock"], "flops on their gate's GCLK, gate CLK on a clock port through clock buffers")
     report.check("scan_en", faults["scan_en"], "gate SCE on scan_en")
+
+    # USED SPARES
+    if args.used:
+        taken = sorted({instance for instance, _pin in used})
+        unknown = [name for name in taken if name not in layout.components]
+        report.check("used", faults["used"] + [f"{name} is not in the layout" for name in unknown],
+                     f"{len(used)} pins of {len(taken)} spare cells on the nets of the connection list")
+        for number, cells in sorted(members.items()):
+            names = sorted(name for cell, name in cells.items() if cell in CONTENT)
+            in_use = [name.replace(f"spare_{number}_", "") for name in names if name in taken]
+            if in_use:
+                report.say(f"cluster {number}: used {', '.join(in_use)}; "
+                           f"{len(names) - len(in_use)} of {len(names)} cells remain")
+        fixed = sum(1 for cells in members.values() for cell in cells if cell in CONTENT)
+        report.say(f"{len(taken)} spare cells used, {fixed - len(taken)} remain")
 
     # OUTPUT GROUPS
     placed = [(row[0], row[3], row[4]) for row in rows if row[3] is not None]
