@@ -375,7 +375,7 @@ Release 1.3 review
 
 The precharge switch of release 1.3 was reviewed from its plan before the
 change was made, in the same way. The last column gives the tests and
-checks planned with the change.
+runs that cover each finding.
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +433,14 @@ checks planned with the change.
        for each pin. Released pins may move, and new nets are named. The
        script that applies the list checks that the netlist difference
        from the start equals it. The frozen check runs in the pre-route
-       trial, and the newly clocked spare flops are its only clock-tree
-       exception, listed by name.
-     - ``make metal-list-check``, which must fail on a list with one row
-       left out. ``make metal-early``, the pre-route trial of equivalence,
-       structure, crossings and the frozen check.
+       trial, and the newly clocked spare flops were to be its only
+       clock-tree exception. The trial found the clock tree unchanged,
+       since the spare flops were sinks of their gates from release 1.2
+       on, and the check refuses exception names that match no change, so
+       the exception list is empty (run r20).
+     - ``make metal-list-check``, which fails on a list with one row left
+       out. ``make metal-early``, the pre-route trial of equivalence,
+       structure, crossings and the frozen check (run r20).
    * - DR-29
      - ``quagga_lsc_strip_spare`` takes its design and ``files.synth``
        from release 1.1's patched copy in the build folder. The 1.3 patch

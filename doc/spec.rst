@@ -529,7 +529,7 @@ cluster    cells                        function
                                         read of CTRL
 12         ``inv0``, ``gate``,          the shown copy, loaded while
            ``flop0``                    ``chan_pre_next`` is low
-12         ``nor0``                     the data of the ``chan_pre`` port flop,
+12         ``mux``                      the data of the ``chan_pre`` port flop,
                                         ``chan_pre_next`` and not the shown copy
 ========== ============================ ==========================================
 

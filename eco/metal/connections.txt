@@ -36,7 +36,9 @@ spare_12_flop0                                         SCD      spare_12_low    
 u_output.g_group[6].planes[12]$_DFF_P_                 SCD      u_output.g_colour[1].g_half[1].g_segment[1].plane[0] u_output.pre_shown                                  chain 5 continues from the joined spare flop
 
 # PORT FLOP GATING (cluster 12)
-spare_12_nor0                                          A        spare_12_low                                        metal_eco_chan_pre_next_n                           pulse strobe, inverted
-spare_12_nor0                                          B        spare_12_low                                        u_output.pre_shown                                  shown copy
-spare_12_nor0                                          Y        -                                                   metal_eco_chan_pre_d                                chan_pre_next and not the shown copy
+# The mux, whose output stage drives twice the load of a NOR2, takes the
+# 220 um wire back to the port flop.
+spare_12_mux                                           A0       spare_12_low                                        u_scheduler.chan_pre_next                           pulse strobe while the shown copy is clear
+spare_12_mux                                           S        spare_12_low                                        u_output.pre_shown                                  shown copy selects the tied-low input
+spare_12_mux                                           X        -                                                   metal_eco_chan_pre_d                                chan_pre_next and not the shown copy
 u_output.chan_pre$_DFF_PP0_                            D        u_scheduler.chan_pre_next                           metal_eco_chan_pre_d                                chan_pre is held low while the shown copy is set

@@ -139,7 +139,7 @@ metal-list-check: $(METAL_FINAL)/$(TOP).def $(METAL_LIST) eco/metal/list_check.p
 	sed -f tests/cases/connection_row_left_out.sed $(METAL_LIST) > $(METAL_CASES)/row_left_out.txt
 	! cmp -s $(METAL_LIST) $(METAL_CASES)/row_left_out.txt
 	! $(METAL_LIST_CHECK) --list $(METAL_CASES)/row_left_out.txt > $(METAL_CASES)/row_left_out.log
-	grep -q "^FAIL spare_12_nor0/Y moved from - to metal_eco_chan_pre_d, which the list does not say" $(METAL_CASES)/row_left_out.log
+	grep -q "^FAIL spare_12_mux/X moved from - to metal_eco_chan_pre_d, which the list does not say" $(METAL_CASES)/row_left_out.log
 include eco/metal/checks.mk
 
 # SIGN-OFF

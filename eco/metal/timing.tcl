@@ -26,3 +26,13 @@ foreach {kind margin} $margins {
         error [format "metal: %s slack %.3f ns is below the margin of %.3f ns" $kind [set $kind] $margin]
     }
 }
+
+# SLEW, CAPACITANCE AND FANOUT
+# A spare cell that cannot drive its new wire stops the build, to be given
+# a stronger spare or a repeater pair in the connection list.
+set in [open $build_dir/reports/3_timing_electrical.txt]
+set violations [regexp -all {VIOLATED} [read $in]]
+close $in
+if {$violations > 0} {
+    error "metal: $violations slew, capacitance or fanout violations in reports/3_timing_electrical.txt"
+}

@@ -1,2 +1,2 @@
 # The row that drives the port flop's new data net is left out.
-/^spare_12_nor0 .* Y /d
+/^spare_12_mux .* X /d
