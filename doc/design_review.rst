@@ -399,11 +399,12 @@ runs that cover each finding.
        the value that the bit had when it began and runs whole or not at
        all. The specification gives the latest landing cycle that stops a
        slot's own pulse.
-     - A bench run on the 1.3 copy that sets ``PRE_OFF`` in the first
-       cycle that the slave accepts after core reset and expects no pulse
-       in row 0's slot. A sweep of write landings across the cycles around
-       the pulse's start and end, setting and clearing the bit, with each
-       pulse checked whole.
+     - The bench run ``+test=precharge`` of the 1.3 copy, which sets
+       ``PRE_OFF`` in the first cycle that the slave accepts after core
+       reset and expects no pulse in row 0's slot, then sweeps write
+       landings across the cycles around the pulse's start and end,
+       setting and clearing the bit. Every run checks each pulse whole
+       (run r20).
    * - DR-27
      - The interface of releases 1.0 to 1.2 lets reserved bits ignore
        writes, and the bench writes CTRL with 31 random bits beside
@@ -416,8 +417,9 @@ runs that cover each finding.
        reserved in release 1.3 and must be written as intended. The
        reserved bits of CTRL become 31:2. The bench writes bit 1 on
        purpose, and the model follows the shown copy.
-     - The bench's CTRL writes with bits 31:2 random and bit 1 chosen, and
-       a read-back check of bits 31:2 as zero.
+     - The 1.3 bench's CTRL writes, in every run, with bits 31:2 random
+       and bit 1 chosen, and its read-back check of bits 31:2 as zero
+       (run r20).
    * - DR-28
      - A list of spare pins onto released nets cannot express the change.
        The gating term moves the port flop's data input off

@@ -351,8 +351,11 @@ Chip integration sees these differences against release 1.2:
   leaves unused keep their tie nets and open outputs.
 - The two used flops join the nearest core chains in metal, so the chains
   hold two flops more than in release 1.2.
-- Only the nets that the change touches are routed again. The timing views
-  of this revision must be used with its own layout.
+- The 22 nets that the change touches are routed again, and the router
+  also moved the wires of 73 neighbouring nets, 26 of them clock nets,
+  while it cleared the markers of the new routes. Cells and base layers
+  are unchanged, but the timing views of this revision must be used with
+  its own layout.
 
 Firmware must treat bit 1 of CTRL as a live bit on this revision. Boards
 whose sink bank precharges its columns itself set it. Every other board
