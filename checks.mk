@@ -3,10 +3,10 @@ include tools/simulation.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts
 # them, so that one log shows every miss.
-CHECK_STEPS := function mask-function spare-lock metal-function place equivalence early floorplan four-state
+CHECK_STEPS := functions spare-lock place equivalence early floorplan four-state
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: check check-function check-mask-function check-spare-lock check-metal-function check-place check-equivalence check-early check-four-state
+.PHONY: check check-functions check-function check-mask-function check-spare-lock check-metal-function check-place check-equivalence check-early check-four-state
 
 check:
 	@passed=0; failed=0; \
@@ -19,6 +19,11 @@ check:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The checks of the RTL and bench of release 1.0, of release 1.1's copy and
+# of the 1.3 copy are independent, and run side by side to keep CI short.
+check-functions:
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-function check-mask-function check-metal-function
 
 check-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
