@@ -206,3 +206,21 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers on all five
      - strip with spares 47.958%
+   * - r20 metal-only ECO of release 1.3 in development: pre-route trial, two partial sign-offs, own checks
+     - 7fcdb38
+     - equivalence, structure, crossings and frozen passed before routing; first sign-off failed electrical (NOR2 at 59.6 fF, 1.73 ns), the mux passed it; every own check passed; router moved 73 nets outside the list
+     - +0.073 (sign-off, ss)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0 DRC markers (first layout)
+     - 47.958%
+   * - r21 release run of release 1.3: one make signoff of all six revisions, release bars of the metal revision, views, reports
+     - 49f357e
+     - five older final DEFs equal to r19's; spare layout equal to the committed manifest; make signoff exit 0 with SIGNOFF PASS on all six and every own check passed; ``quagga_lsc_strip_metal`` SIGNOFF PASS under ``--release`` (31 checks); views check passed on all six
+     - +0.625, +0.574, +0.050, +0.026, +0.073, +0.073 metal (sign-off, ss)
+     - 0
+     - +0.040, +0.044, +0.010, +0.020, +0.019, +0.019 (sign-off, ff)
+     - 0
+     - 0 DRC markers on all six
+     - metal 47.958%

@@ -63,6 +63,23 @@ quagga_lsc_strip_mask,setup_slack_ns,0.025612
 quagga_lsc_strip_mask,synth_cells,25661
 quagga_lsc_strip_mask,timed_endpoints,64196
 quagga_lsc_strip_mask,wire_length_um,4.12401e+06
+quagga_lsc_strip_metal,bench_frame_input_cycles,1024
+quagga_lsc_strip_metal,bench_pre_off_landing_last,1093
+quagga_lsc_strip_metal,bench_slot_cycles,1152
+quagga_lsc_strip_metal,bench_subframe_cycles,18432
+quagga_lsc_strip_metal,cell_area_um2,573604
+quagga_lsc_strip_metal,core_area_um2,6.15838e+06
+quagga_lsc_strip_metal,die_area_um2,6.30358e+06
+quagga_lsc_strip_metal,excepted_endpoints,348
+quagga_lsc_strip_metal,exceptions,12
+quagga_lsc_strip_metal,hold_slack_ns,0.019116
+quagga_lsc_strip_metal,max_delays_ns,72.5
+quagga_lsc_strip_metal,period_ns,12.5
+quagga_lsc_strip_metal,power_mw,88.3879
+quagga_lsc_strip_metal,setup_slack_ns,0.072736
+quagga_lsc_strip_metal,synth_cells,25663
+quagga_lsc_strip_metal,timed_endpoints,64212
+quagga_lsc_strip_metal,wire_length_um,4.14765e+06
 quagga_lsc_strip_spare,bench_frame_input_cycles,1024
 quagga_lsc_strip_spare,bench_slot_cycles,1152
 quagga_lsc_strip_spare,bench_subframe_cycles,18432
