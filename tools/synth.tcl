@@ -26,7 +26,7 @@ set_keep_registers
 set_reset_inputs {core_rst_n link_rst_n}
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # MARGIN
 # Synthesis keeps no margin of its own for what placement, the clock tree
