@@ -265,3 +265,4 @@ include eco/spare/spare.mk
 include eco/metal/metal.mk
 include flow/views.mk
 include reports.mk
+include fast/fast.mk
