@@ -9,7 +9,9 @@ buffer_ports
 # 0.45 ns of setup and 0.14 ns of skew on the routed layout in a trial (run
 # r12), while the free one served the AHB slave in time once repaired.
 source flow/reset_branch.tcl
-core_reset_branch $reset_branch_reach $reset_branch_cell 0
+if {$reset_branch_reach > 0} {
+    core_reset_branch $reset_branch_reach $reset_branch_cell 0
+}
 
 # ELECTRICAL REPAIR
 # This also builds the buffer tree of scan_en, which reaches every flop.

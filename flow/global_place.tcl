@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the cells spread. The placer would pull it towards the middle of the flops
 # that it resets, and the fabric's reset would then miss its recovery time
 # on the long way there. Its tree has a whole cycle from the synchronizer.
-set reset_flops [get_cells -quiet u_core_reset_sync.*]
+set reset_flops [get_cells -quiet $reset_anchor_cells]
 if {![llength $reset_flops]} {
     error "placement: no core reset synchronizer found"
 }
@@ -69,6 +69,8 @@ if {$grouped == 0} {
     error "placement: no output stage cell matches a channel group"
 }
 puts "placement: $grouped output stage cells kept in 12 channel groups"
+
+run_hook before_global_place
 
 # GLOBAL PLACEMENT
 # The chains are still open here, so the placer sees only functional nets.

@@ -15,6 +15,9 @@ set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set sram_libs [lmap master $sram_masters { string cat $build_dir/views/$master.lib }]
 set sram_lefs [lmap master $sram_masters { string cat $build_dir/views/$master.lef }]
 
+# CONSTRAINTS
+set func_sdc constraints/func.sdc
+
 # CELLS
 set dont_use {
     sky130_fd_sc_hd__probe_*
@@ -63,6 +66,7 @@ set clock_layers met3-met4
 
 # PLACEMENT
 set place_density 0.60
+set reset_anchor_cells u_core_reset_sync.*
 set output_band 120.0
 set reset_branch_reach 1500.0    ;# um from the core reset driver
 set reset_branch_cell sky130_fd_sc_hd__buf_8
@@ -87,3 +91,9 @@ set scan_enable_fanout 64
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# BLOCK SETTINGS
+# Another block of the flow library sets its own values after these.
+if {[info exists ::env(BLOCK_SETTINGS)]} {
+    source $::env(BLOCK_SETTINGS)
+}

@@ -4,6 +4,9 @@ set_thread_count $threads
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+if {[info exists ::env(BLOCK_SCRIPT)]} {
+    source $::env(BLOCK_SCRIPT)
+}
 
 # CORNERS
 define_corners ss ff
@@ -14,10 +17,16 @@ foreach lib $sram_libs {
     read_liberty -corner ff $lib
 }
 
+# A hook of the layout tool runs first, then the block's own step.
 proc run_hook {name args} {
+    set result {}
     if {[info commands hook_$name] ne ""} {
-        hook_$name {*}$args
+        set result [hook_$name {*}$args]
     }
+    if {[info commands block_$name] ne ""} {
+        set result [concat $result [block_$name {*}$args]]
+    }
+    return $result
 }
 
 # The flow times the functional mode with scan_en left free, so that the
@@ -25,9 +34,9 @@ proc run_hook {name args} {
 # ::clock_tree_built to 1 first, and the port budgets then count from the
 # mean arrival at the registers.
 proc read_constraints {} {
-    global layer_rc dont_use
+    global layer_rc dont_use func_sdc
     set ::free_scan_enable 1
-    read_sdc constraints/func.sdc
+    read_sdc $func_sdc
     # scan_en is static in functional mode, and the shift mode times it at
     # 25 MHz. Its setup paths at the functional period are left out, or
     # repair chases the early clocks of the clock gates. Its hold paths stay.
