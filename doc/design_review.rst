@@ -456,3 +456,114 @@ runs that cover each finding.
        ``build/metal/src`` and synthesizes it there. ``make signoff`` with
        all six configurations passing in one run, releases 1.0 to 1.2 with
        the same final DEFs as release 1.2's run.
+
+Release 1.4 review
+------------------
+
+The plan of the 100 MHz grade was reviewed in the same way. A cover that
+names no run has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - The timing estimates came from release 1.0's base revision, but the
+       grade is built in the strip outline with release 1.3's function.
+       There the worst core path is the gain multiply (``u_input.gain[11]``
+       to ``u_input.product_low[39]``, 10.8 ns of cells, +0.670 ns at
+       12.5 ns in r21), about -1.8 ns at 10 ns. The output bus to the plane
+       registers has +1.556 ns (9.4 ns of cells), about -0.9 ns, where the
+       plan gave +1.9 ns and no fix.
+     - serious
+     - The timing table is rebuilt from r21. The multiply is spread over
+       the pixel path's existing stages with its latency kept. The output
+       bus regains its drive or takes one more register, which moves no
+       port because the bus has a whole slot for 22 reads.
+     - Placed timing of the trial at 10 ns at ss, listed by these path
+       groups. The port comparison of DR-34.
+   * - DR-31
+     - ``ahb_haddr[12]`` to ``u_ahb.ahb_hreadyout`` has 4.25 ns of cells and
+       8 ps of wire in r21 (+0.073 ns). At 10 ns about 1.9 ns remain after
+       the 6.8 ns budget, setup, uncertainty and the 0.66 ns by which
+       east-edge flops are clocked before the mean arrival, so the path is
+       about -2.4 ns. The decode cannot move behind a register without
+       changing the wait states and ERROR cycles.
+     - serious
+     - A flat one-hot region and size decode of a few levels with the
+       inputs buffered per load group. The interface flops are fenced at
+       the east edge and clocked near the mean arrival within the skew
+       limit. A trial synthesis and placement of the slave at 10 ns comes
+       before the floorplan is fixed.
+     - The trial's AHB port paths, then sign-off's AHB port budget on
+       ``quagga_lsc_fast``.
+   * - DR-32
+     - Both flops of the reset synchronizer clear on ``core_rst_n``, so a
+       second-stage copy in the input stage or output group 0, about
+       5.4 mm from the pin, is a recovery path from a port with a 6.8 ns
+       input delay. ``core_rst_n`` took 6.4 ns to reach the west-end link
+       synchronizer in r21, so such copies fail recovery by about 3 ns.
+     - serious
+     - Every copy keeps its asynchronous clear on ``core_rst_n``, and the
+       copies' recovery has two cycles, since the first stage is still low
+       at the first edge after release and a copy released late still
+       rises on the second edge. Removal stays checked.
+     - The testbench assertion on the copies with every run of the locked
+       bench, sign-off's recovery and removal checks, and the reset runs
+       with the port comparison.
+   * - DR-33
+     - Release 1.3 uses 47.958% of the strip core, 2,587 um2 under 48%, and
+       reached it by sizing down 1,224 and then 1,949 released cells on
+       paths with at least 1 ns of slack at 12.5 ns. At 10 ns those paths
+       need their drive back, the 21 spare clusters take 3,286 um2 with
+       their clock buffers, and the multiply, AHB and reset fixes add more.
+     - serious
+     - The area budget is given in figures, and a trial placement at
+       10 ns gives the utilization before the floorplan is fixed. Over 48%,
+       the fast copy sets ``CT_SLICES`` to 2, the requirement's planned
+       depth, which frees about 1,536 scan flops.
+     - The area report by kind against release 1.3, the utilization goal,
+       and the port comparison for the slice change.
+   * - DR-34
+     - One more pipeline stage in the multiply delays frame completion by
+       a cycle. A frame that completes at the swap decision (cycle 1148
+       of row 14) is then shown a subframe later than in
+       ``quagga_lsc_strip_metal``, and FRAME_COUNT and STATUS differ, but
+       the locked bench still passes, since it accepts both outcomes within
+       64 cycles of the decision and up to 8 extra wait states after reset
+       release.
+     - serious
+     - A check of our own runs every run of the locked bench on the 1.3
+       copy and on the fast copy, both at 10 ns and 20 ns, and compares
+       every output port in every cycle. The first difference fails it.
+     - ``make fast-compare``, which also runs a fast copy with one added
+       pipeline stage and must fail on it.
+   * - DR-35
+     - The minimum core reset is 10 link cycles (200 ns), which the
+       specification also gives as 16 core cycles, only 160 ns at
+       100 MHz. The refresh and frame figures are those of 80 MHz.
+     - minor
+     - The fast grade's specification, interface and integration notes
+       give 20 core cycles, 100 MHz, 5.43 kHz, 84.8 Hz and 5 mW per SRAM.
+     - The bench's reset runs with resets of that length, and the
+       documents' figures with their run.
+   * - DR-36
+     - The functional SDC has a 12.5 ns period, and sign-off passes the
+       design description's period to every bench run.
+     - minor
+     - A functional SDC with ``core_clk`` at 10 ns sources the common
+       constraints, and the fast design description gives 10 ns.
+     - Sign-off's constraint checks and the bench runs on
+       ``quagga_lsc_fast``.
+   * - DR-37
+     - Release run r21 peaked at 46.6 of 47 GB with two sign-offs, so a
+       seventh sign-off needs a fourth round.
+     - minor
+     - The plan expects about 4 to 4.5 hours with at most two sign-offs at
+       once.
+     - The release run's record gives its time and memory peak.
