@@ -35,3 +35,47 @@ $(FAST_NETLIST): $(STAMPS)/fast_synth.sha256 $(FAST_SRC)/design.json
 	@mkdir -p $(FAST_SYNTH_DIR)
 	RTL_FILES="$(FAST_RTL_FILES)" SYNTH_DIR=$(FAST_SYNTH_DIR) FUNC_SDC=constraints/fast_func.sdc $(RUN_SYNTHESIS) 2>&1 | \
 	    tee $(FAST_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# LAYOUT
+# The flow library's stages, with the block's own settings and steps on top
+# of the base ones, in the strip outline.
+FAST_STAMPS := $(FAST_BUILD)/stamps
+FAST_FINAL := $(FAST_BUILD)/final
+FAST_ENV = FLOW_BUILD=$(FAST_BUILD) NETLIST=$(FAST_NETLIST) BLOCK_SETTINGS=fast/settings.tcl BLOCK_SCRIPT=fast/block.tcl \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+FAST_COMMON = flow/setup.tcl flow/settings.tcl fast/settings.tcl fast/block.tcl $(FAST_SDC) $(LAYOUT_HOOKS) $(FAST_BUILD)/views/stamp
+
+.PHONY: fast-floorplan fast-place fast-report-place
+
+$(FAST_BUILD)/views/stamp: $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	cp $(SRAM_VIEWS) $(@D)/
+	touch $@
+
+$(FAST_STAMPS)/%.sha256: $$(fast_inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$$$$$; sha256sum $(fast_inputs_$*) > $$new && echo '$(fast_command_$*)' | sha256sum >> $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# Stage name, the files it reads and its script.
+define fast_stage
+fast_inputs_$(1) = $(2) $(3) $$(FAST_COMMON)
+fast_command_$(1) = $$(FAST_ENV) $$(RUN_LAYOUT) $(3)
+$$(FAST_BUILD)/$(1).odb: $$(FAST_STAMPS)/$(1).sha256
+	$$(FAST_ENV) $$(RUN_LAYOUT) $(3) > $$(FAST_BUILD)/$(1).log 2>&1 || (tail -20 $$(FAST_BUILD)/$(1).log; exit 1)
+endef
+
+$(eval $(call fast_stage,1_floorplan,$(FAST_NETLIST) flow/quagga_lsc.pins,flow/floorplan.tcl))
+$(eval $(call fast_stage,2_scan,$(FAST_BUILD)/1_floorplan.odb,flow/scan_swap.tcl))
+$(eval $(call fast_stage,3_global,$(FAST_BUILD)/2_scan.odb,flow/global_place.tcl))
+$(eval $(call fast_stage,4_stitch,$(FAST_BUILD)/3_global.odb,flow/scan_stitch.tcl))
+$(eval $(call fast_stage,5_place,$(FAST_BUILD)/4_stitch.odb flow/reset_branch.tcl,flow/detail_place.tcl))
+
+$(FAST_BUILD)/5_place.def: $(FAST_BUILD)/5_place.odb ;
+
+fast-floorplan: $(FAST_BUILD)/1_floorplan.odb
+fast-place: $(FAST_BUILD)/5_place.odb
+
+fast-report-place: $(FAST_BUILD)/5_place.odb flow/report_place.tcl
+	$(FAST_ENV) $(RUN_LAYOUT) flow/report_place.tcl > $(FAST_BUILD)/report_place.log 2>&1 || (tail -20 $(FAST_BUILD)/report_place.log; exit 1)
+	grep -E "^(worst|tns|Design area)|overflow|Overflow" $(FAST_BUILD)/report_place.log || true
