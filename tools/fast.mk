@@ -1,0 +1,9 @@
+# FAST GRADE BENCH
+# The kit's models serve the clock-gate cell that the RTL instantiates, as
+# in the bench's own file list.
+RUN_FAST_BENCH = $(SIMULATOR) sim --seed 1 --threads 2 +define+FUNCTIONAL +define+UNIT_DELAY= --timescale $(FAST_TIMESCALE) \
+	-v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v
+
+# The port trace is a second top beside the bench.
+RUN_PORT_COMPARE = $(RUN_FAST_BENCH) --top quagga_tb --top port_trace
+RUN_RESET_ASSERTION = $(RUN_FAST_BENCH) --top quagga_tb
