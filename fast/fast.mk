@@ -35,3 +35,4 @@ $(FAST_NETLIST): $(STAMPS)/fast_synth.sha256 $(FAST_SRC)/design.json
 	@mkdir -p $(FAST_SYNTH_DIR)
 	RTL_FILES="$(FAST_RTL_FILES)" SYNTH_DIR=$(FAST_SYNTH_DIR) FUNC_SDC=constraints/fast_func.sdc $(RUN_SYNTHESIS) 2>&1 | \
 	    tee $(FAST_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+include fast/compare.mk
