@@ -79,3 +79,5 @@ fast-place: $(FAST_BUILD)/5_place.odb
 fast-report-place: $(FAST_BUILD)/5_place.odb flow/report_place.tcl
 	$(FAST_ENV) $(RUN_LAYOUT) flow/report_place.tcl > $(FAST_BUILD)/report_place.log 2>&1 || (tail -20 $(FAST_BUILD)/report_place.log; exit 1)
 	grep -E "^(worst|tns|Design area)|overflow|Overflow" $(FAST_BUILD)/report_place.log || true
+
+include fast/compare.mk

@@ -1,0 +1,60 @@
+# PORT COMPARISON
+# Every run of the 1.3 copy's bench runs on the 1.3 copy and on the fast copy
+# with core_clk at 10 ns, and each run's output ports must be equal in every
+# cycle of both clocks. The case under tests/cases adds a stage to the core
+# reset synchronizer of a copy of the fast copy, and the comparison must fail
+# on it and name a port. A register stage added to the pixel path in
+# quagga_input.sv changes no port in any of the runs, so it cannot serve as
+# the case.
+FAST_COMPARE := $(FAST_BUILD)/compare
+FAST_PERIOD_NS := 10.0
+FAST_TIMESCALE = $(shell python3 fast/bench_runs.py timescale $(METAL_SRC))
+FAST_COMPARE_SCRIPTS := fast/port_compare.py fast/bench_runs.py fast/port_trace.sv
+PORT_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_PORT_COMPARE)' --reference $(METAL_SRC) \
+	--period-ns $(FAST_PERIOD_NS) --jobs 4
+FAST_STAGE_SRC := $(FAST_COMPARE)/reset_stage/src
+
+include tools/fast.mk
+
+.PHONY: fast-compare fast-reset-assertion
+
+# Folder of the copy, the case and the file that it changes.
+define fast_case_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(FAST_SRC)/. $(1)/
+	sed -i 's#"$(FAST_SRC)/#"$(1)/#' $(1)/design.json
+	sed -i -f $(2) $(1)/$(3)
+	! cmp -s $(FAST_SRC)/$(3) $(1)/$(3)
+endef
+
+fast-compare: $(FAST_SRC)/design.json $(FAST_COMPARE_SCRIPTS) tests/cases/fast_reset_stage.sed
+	@mkdir -p $(FAST_COMPARE)
+	$(PORT_COMPARE) --candidate $(FAST_SRC) --out $(FAST_COMPARE)/runs | tee $(FAST_COMPARE)/runs.log; test $${PIPESTATUS[0]} -eq 0
+	$(call fast_case_copy,$(FAST_STAGE_SRC),tests/cases/fast_reset_stage.sed,rtl/quagga_reset_sync.sv)
+	! $(PORT_COMPARE) --candidate $(FAST_STAGE_SRC) --labels 1.3,reset-stage --select +test=workload \
+	    --out $(FAST_COMPARE)/reset_stage > $(FAST_COMPARE)/reset_stage.log
+	grep "^FAIL .*, port [a-z_]*: " $(FAST_COMPARE)/reset_stage.log
+
+# RESET ASSERTION
+# The fast copy's bench carries the assertions of the core reset copies. Its
+# resets run must release the core at least once and pass them, and the case
+# under tests/cases, which takes meta out of the reset, must fail them.
+FAST_RESET := $(FAST_BUILD)/reset
+FAST_META_SRC := $(FAST_RESET)/meta_clear_removed/src
+FAST_RESET_PASS := RESET ASSERTION .*: [0-9]+ copies, [1-9][0-9]* releases, 0 failures
+
+fast-reset-assertion: $(FAST_SRC)/design.json fast/reset_assertions.sv fast/bench_runs.py tests/cases/fast_meta_clear_removed.sed
+	@mkdir -p $(FAST_RESET)
+	run=$$(python3 fast/bench_runs.py plusargs $(FAST_SRC) --select +test=resets) && \
+	    files=$$(python3 fast/bench_runs.py files $(FAST_SRC)) && \
+	    $(RUN_RESET_ASSERTION) $$files +period_ns=$(FAST_PERIOD_NS) $$run > $(FAST_RESET)/fast.log 2>&1; \
+	    status=$$?; grep -E "^BENCH|RESET ASSERTION" $(FAST_RESET)/fast.log; exit $$status
+	grep -q "^BENCH PASS" $(FAST_RESET)/fast.log
+	grep -Eq "$(FAST_RESET_PASS)" $(FAST_RESET)/fast.log
+	$(call fast_case_copy,$(FAST_META_SRC),tests/cases/fast_meta_clear_removed.sed,rtl/quagga_reset_sync.sv)
+	run=$$(python3 fast/bench_runs.py plusargs $(FAST_META_SRC) --select +test=resets) && \
+	    files=$$(python3 fast/bench_runs.py files $(FAST_META_SRC)) && \
+	    ! $(RUN_RESET_ASSERTION) $$files +period_ns=$(FAST_PERIOD_NS) $$run > $(FAST_RESET)/meta_clear_removed.log 2>&1
+	grep -m 1 "RESET ASSERTION FAIL .* meta is not low .*(meta 1, " $(FAST_RESET)/meta_clear_removed.log
+	grep "RESET ASSERTION [^F]" $(FAST_RESET)/meta_clear_removed.log
+	! grep -Eq "$(FAST_RESET_PASS)" $(FAST_RESET)/meta_clear_removed.log
