@@ -50,7 +50,7 @@ if {[info exists ::env(SPARE_CLOCKS)]} {
         }
     }
 }
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # CHANNEL PORT FLOPS
 # The flop behind each chan_en port, through the port buffers.

@@ -35,7 +35,7 @@ if {[info exists ::env(SPARE_CLOCKS)]} {
         }
     }
 }
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     }
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # CLOCK PINS

@@ -55,6 +55,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the start layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default="the final DEF of the strip revision with the mask",
+                        help="what the DEF is, for the file's header")
     args = parser.parse_args()
     flops = read_flops(args.def_path)
     points = [(x, y) for _, x, y in flops]
@@ -108,7 +110,7 @@ def main():
         lines.append((place, serves))
     with open(args.out, "w") as out:
         out.write("# Spare-cell clusters, west to east: number, place in um, logic served.\n")
-        out.write(f"# Written by eco/spare/clusters.py from the final DEF of the strip revision with the mask;\n")
+        out.write(f"# Written by eco/spare/clusters.py from {args.source};\n")
         out.write(f"# every flop is within {max(distances):.0f} um of a cluster.\n")
         for number, ((x, y), serves) in enumerate(lines):
             out.write(f"{number:02d} {x:.2f} {y:.2f} {serves}\n")

@@ -23,7 +23,7 @@ extract_parasitics -ext_model_file $rc_rules.max.calibre
 write_spef $::env(SLEW_FILE).spef
 read_spef $::env(SLEW_FILE).spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # NETS NEAR THE SLEW LIMIT
 # Every net with a pin within the margin of the constraints' limit.

@@ -29,7 +29,7 @@ if {[info exists ::env(SPARE_CLOCKS)]} {
         }
     }
 }
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # LATENCIES
 # A flop's latency lies midway between its early and late arrival.
