@@ -80,3 +80,115 @@ proc block_before_global_place {} {
     puts "placement: [llength $flops] AHB interface flops fenced at the east edge"
     puts "placement: fenced [lsort $flops]"
 }
+
+# SPARE CLUSTERS
+# Each cluster holds release 1.2's cells. Every input is tied, the flops'
+# reset off and the gate's enable low, so that a metal change brings a cell
+# into use. The gates hang on the clock of the flops around them before the
+# tree is built, so that they end on leaf nets and their flops count in the
+# skew. The spare cells keep their masters through every repair.
+proc block_after_detail_place {} {
+    global spare_clusters
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cluster_cells {
+        gate sdlclkp_1 flop0 sdfrtp_1 flop1 sdfrtp_1 inv0 inv_2 inv1 inv_2 nand0 nand2_1 nand1 nand2_1
+        nor0 nor2_1 nor1 nor2_1 mux mux2_1 aoi a21oi_1 oai o21ai_1 delay dlygate4sd3_1 diode diode_2 tie conb_1
+    }
+
+    # flops by clock, and the scan enables at the clock gates
+    set flop_clocks {}
+    foreach clock {core_clk link_clk} {
+        foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            lassign [[$inst getBBox] ll] x y
+            lappend flop_clocks [list $x $y $clock]
+        }
+    }
+    set test_enables {}
+    foreach inst [$block getInsts] {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm SCE] getNet]
+            if {$net ne "NULL"} {
+                lassign [[$inst getBBox] ll] x y
+                lappend test_enables [list $x $y $net]
+            }
+        }
+    }
+
+    set count 0
+    set in [open $spare_clusters]
+    foreach line [split [read $in] \n] {
+        if {[string match #* $line] || [llength $line] != 4} continue
+        lassign $line number x_um y_um -
+        set x [expr {round($x_um * $dbu)}]
+        set y [expr {round($y_um * $dbu)}]
+
+        # clock of the nearest 40 flops
+        set near [lrange [lsort -integer -index 0 [lmap entry $flop_clocks {
+            lassign $entry flop_x flop_y clock
+            list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $clock
+        }]] 0 39]
+        set link_count [llength [lsearch -all -index 1 $near link_clk]]
+        set clock [expr {$link_count > [llength $near] / 2 ? "link_clk" : "core_clk"}]
+
+        set test_enable {}
+        set best inf
+        foreach entry $test_enables {
+            lassign $entry enable_x enable_y net
+            set distance [expr {abs($enable_x - $x) + abs($enable_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set test_enable $net
+            }
+        }
+
+        set cells {}
+        foreach {cell master_name} $cluster_cells {
+            set master [$db findMaster sky130_fd_sc_hd__$master_name]
+            set inst [odb::dbInst_create $block $master spare_${number}_$cell]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            dict set cells $cell $inst
+            incr count
+        }
+        set low [odb::dbNet_create $block spare_${number}_low]
+        set high [odb::dbNet_create $block spare_${number}_high]
+        set gated [odb::dbNet_create $block spare_${number}_gclk]
+        [[dict get $cells tie] findITerm LO] connect $low
+        [[dict get $cells tie] findITerm HI] connect $high
+        dict for {cell inst} $cells {
+            if {$cell eq "tie"} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                switch [[$iterm getMTerm] getName] {
+                    RESET_B { $iterm connect $high }
+                    CLK {
+                        if {$cell eq "gate"} {
+                            $iterm connect [[$block findBTerm $clock] getNet]
+                        } else {
+                            $iterm connect $gated
+                        }
+                    }
+                    SCE { if {$cell eq "gate"} { $iterm connect $test_enable } else { $iterm connect $low } }
+                    default { $iterm connect $low }
+                }
+            }
+        }
+        [[dict get $cells gate] findITerm GCLK] connect $gated
+        dict for {cell inst} $cells {
+            $inst setDoNotTouch 1
+        }
+        puts "spare: cluster $number on $clock"
+    }
+    close $in
+    if {$count == 0} {
+        error "spare: no cluster read from $spare_clusters"
+    }
+
+    detailed_placement
+    optimize_mirroring
+    check_placement
+    puts "spare: $count cells placed"
+}

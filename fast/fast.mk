@@ -45,7 +45,7 @@ FAST_ENV = FLOW_BUILD=$(FAST_BUILD) NETLIST=$(FAST_NETLIST) BLOCK_SETTINGS=fast/
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 FAST_COMMON = flow/setup.tcl flow/settings.tcl fast/settings.tcl fast/block.tcl $(FAST_SDC) $(LAYOUT_HOOKS) $(FAST_BUILD)/views/stamp
 
-.PHONY: fast-floorplan fast-place fast-report-place
+.PHONY: fast fast-floorplan fast-place fast-clock fast-groute fast-report-place
 
 $(FAST_BUILD)/views/stamp: $(SRAM_VIEWS)
 	@mkdir -p $(@D)
@@ -69,15 +69,47 @@ $(eval $(call fast_stage,1_floorplan,$(FAST_NETLIST) flow/quagga_lsc.pins,flow/f
 $(eval $(call fast_stage,2_scan,$(FAST_BUILD)/1_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call fast_stage,3_global,$(FAST_BUILD)/2_scan.odb,flow/global_place.tcl))
 $(eval $(call fast_stage,4_stitch,$(FAST_BUILD)/3_global.odb,flow/scan_stitch.tcl))
-$(eval $(call fast_stage,5_place,$(FAST_BUILD)/4_stitch.odb flow/reset_branch.tcl,flow/detail_place.tcl))
+$(eval $(call fast_stage,5_place,$(FAST_BUILD)/4_stitch.odb flow/reset_branch.tcl fast/clusters.txt,flow/detail_place.tcl))
+$(eval $(call fast_stage,6_clock,$(FAST_BUILD)/5_place.odb,flow/clock_tree.tcl))
+$(eval $(call fast_stage,7_repair,$(FAST_BUILD)/6_clock.odb,flow/clock_repair.tcl))
+$(eval $(call fast_stage,8_groute,$(FAST_BUILD)/7_repair.odb,flow/global_route.tcl))
+$(eval $(call fast_stage,9_antenna,$(FAST_BUILD)/8_groute.odb,flow/antenna.tcl))
+$(eval $(call fast_stage,10_route,$(FAST_BUILD)/9_antenna.odb,flow/detail_route.tcl))
+$(eval $(call fast_stage,11_fill,$(FAST_BUILD)/10_route.odb,flow/fill.tcl))
+$(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_fill.odb,flow/eco.tcl))
 
 $(FAST_BUILD)/5_place.def: $(FAST_BUILD)/5_place.odb ;
 
 fast-floorplan: $(FAST_BUILD)/1_floorplan.odb
 fast-place: $(FAST_BUILD)/5_place.odb
+fast-clock: $(FAST_BUILD)/7_repair.odb
+fast-groute: $(FAST_BUILD)/8_groute.odb
+
+# FINAL VIEWS, GDS AND PICTURE
+fast_inputs_final = $(FAST_BUILD)/12_eco.odb flow/write_final.tcl $(FAST_COMMON)
+fast_command_final = $(FAST_ENV) $(RUN_LAYOUT) flow/write_final.tcl
+
+$(FAST_FINAL)/$(TOP).def $(FAST_FINAL)/$(TOP).v &: $(FAST_STAMPS)/final.sha256
+	@mkdir -p $(FAST_FINAL)
+	$(FAST_ENV) $(RUN_LAYOUT) flow/write_final.tcl > $(FAST_BUILD)/final.log 2>&1 || (tail -20 $(FAST_BUILD)/final.log; exit 1)
+
+fast_inputs_gds = $(FAST_FINAL)/$(TOP).def flow/merge_gds.py $(SRAM_LEFS)
+fast_command_gds = $(command_gds)
+
+$(FAST_FINAL)/$(TOP).gds: $(FAST_STAMPS)/gds.sha256
+	$(command_gds) --top $(TOP) --def $(FAST_FINAL)/$(TOP).def --out $@ > $(FAST_BUILD)/gds.log 2>&1 || (tail -20 $(FAST_BUILD)/gds.log; exit 1)
+
+fast_inputs_picture = $(FAST_FINAL)/$(TOP).def flow/layout_image.tcl $(FAST_BUILD)/views/stamp
+fast_command_picture = $(command_picture)
+
+$(FAST_FINAL)/$(TOP).png: $(FAST_STAMPS)/picture.sha256
+	FLOW_BUILD=$(FAST_BUILD) FINAL_DEF=$(FAST_FINAL)/$(TOP).def IMAGE=$@ $(command_picture) > $(FAST_BUILD)/picture.log 2>&1 || (tail -20 $(FAST_BUILD)/picture.log; exit 1)
+
+fast: $(FAST_FINAL)/$(TOP).gds $(FAST_FINAL)/$(TOP).png
 
 fast-report-place: $(FAST_BUILD)/5_place.odb flow/report_place.tcl
 	$(FAST_ENV) $(RUN_LAYOUT) flow/report_place.tcl > $(FAST_BUILD)/report_place.log 2>&1 || (tail -20 $(FAST_BUILD)/report_place.log; exit 1)
 	grep -E "^(worst|tns|Design area)|overflow|Overflow" $(FAST_BUILD)/report_place.log || true
 
 include fast/compare.mk
+include fast/checks.mk

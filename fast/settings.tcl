@@ -17,3 +17,6 @@ set ahb_fence_top 750.0
 # the second stage follow their regions' loads.
 set reset_anchor_cells u_core_reset_sync.meta*
 set reset_branch_reach 0
+
+# SPARE CELLS
+set spare_clusters fast/clusters.txt
