@@ -18,5 +18,8 @@ set ahb_fence_top 750.0
 set reset_anchor_cells u_core_reset_sync.meta*
 set reset_branch_reach 0
 
+# CLOCK TREE
+set channel_port_flops u_output.g_group*.group_chan_en*
+
 # SPARE CELLS
 set spare_clusters fast/clusters.txt

@@ -78,6 +78,7 @@ set scan_chains 8
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_skew_limit 0.6
+set channel_port_flops u_output.chan_en*
 set clock_skew_aim 0.3
 set clock_slew_aim 0.18          ;# ns at the slow corner, under 150 ps at typical
 set clock_ndr full               ;# double spacing on every level above the registers

@@ -102,6 +102,9 @@ proc report_clock_spread {clock corner {port_pattern ""}} {
                 lappend offsets [expr {abs($latency - $mean)}]
             }
         }
+        if {![llength $offsets]} {
+            error "clock spread: no flop matches $port_pattern"
+        }
         append line [format ", %d port flops within %.3f of the mean" [llength $offsets] [tcl::mathfunc::max {*}$offsets]]
     }
     puts $line
@@ -138,7 +141,7 @@ proc report_stage {stage {estimate {}}} {
         report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -corner $corner \
             -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_$kind.txt
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-            report_clock_spread core_clk $corner u_output.chan_en*
+            report_clock_spread core_clk $corner $::channel_port_flops
             report_clock_spread link_clk $corner
         }
     }
