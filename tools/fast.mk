@@ -4,6 +4,8 @@
 RUN_FAST_BENCH = $(SIMULATOR) sim --seed 1 --threads 2 +define+FUNCTIONAL +define+UNIT_DELAY= --timescale $(FAST_TIMESCALE) \
 	-v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v
 
-# The port trace is a second top beside the bench.
+# The port trace is a second top beside the bench. It names the bench's top
+# through a define, which the swap-edge bench sets to its own.
 RUN_PORT_COMPARE = $(RUN_FAST_BENCH) --top quagga_tb --top port_trace
+RUN_SWAP_COMPARE = $(RUN_FAST_BENCH) +define+PORT_TRACE_BENCH=quagga_swap_edge_tb --top quagga_swap_edge_tb --top port_trace
 RUN_RESET_ASSERTION = $(RUN_FAST_BENCH) --top quagga_tb
