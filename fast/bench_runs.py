@@ -9,11 +9,18 @@ def design(copy):
     return json.loads((Path(copy) / "design.json").read_text())
 
 
-def sources(copy):
-    """The RTL, the SRAM models and the bench files, named from the project's root."""
+def sources(copy, bench=None):
+    """The RTL, the SRAM models and the bench files, named from the project's root.
+
+    A bench of the project's own takes the place of the copy's bench files and
+    imports the copy's model.
+    """
     description = design(copy)
     models = [str(Path(copy) / "tb" / "models" / f"{macro}.v") for macro in description.get("macros", [])]
-    files = description["files"] + models + description["bench"]["files"]
+    if bench:
+        files = description["files"] + models + [description["model"]] + list(bench)
+    else:
+        files = description["files"] + models + description["bench"]["files"]
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         raise FileNotFoundError(f"{copy}: missing {' '.join(missing)}")

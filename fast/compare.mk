@@ -1,18 +1,26 @@
 # PORT COMPARISON
 # Every run of the 1.3 copy's bench runs on the 1.3 copy and on the fast copy
 # with core_clk at 10 ns, and each run's output ports must be equal in every
-# cycle of both clocks. The case under tests/cases adds a stage to the core
-# reset synchronizer of a copy of the fast copy, and the comparison must fail
-# on it and name a port. A register stage added to the pixel path in
-# quagga_input.sv changes no port in any of the runs, so it cannot serve as
-# the case.
+# cycle of both clocks. The swap-edge bench is compared in the same way. Its
+# frames are written from five cycles before the swap decision to four after
+# it, so a frame is shown a subframe later once its completion slips a cycle,
+# which none of the locked runs comes near.
+#
+# Two cases under tests/cases change a copy of the fast copy, and the
+# comparison must fail on each and name a port. One adds a stage to the core
+# reset synchronizer and fails the workload run. The other adds a register
+# stage on the pixel path in quagga_input.sv, which every locked run passes,
+# and fails the swap-edge run.
 FAST_COMPARE := $(FAST_BUILD)/compare
 FAST_PERIOD_NS := 10.0
 FAST_TIMESCALE = $(shell python3 fast/bench_runs.py timescale $(METAL_SRC))
-FAST_COMPARE_SCRIPTS := fast/port_compare.py fast/bench_runs.py fast/port_trace.sv
+FAST_COMPARE_SCRIPTS := fast/port_compare.py fast/bench_runs.py fast/port_trace.sv fast/swap_edge_tb.sv
 PORT_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_PORT_COMPARE)' --reference $(METAL_SRC) \
 	--period-ns $(FAST_PERIOD_NS) --jobs 4
+SWAP_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_SWAP_COMPARE)' --reference $(METAL_SRC) \
+	--period-ns $(FAST_PERIOD_NS) --jobs 2 --bench fast/swap_edge_tb.sv --run '+seed=1'
 FAST_STAGE_SRC := $(FAST_COMPARE)/reset_stage/src
+FAST_PIXEL_SRC := $(FAST_COMPARE)/pixel_stage/src
 
 include tools/fast.mk
 
@@ -27,13 +35,19 @@ define fast_case_copy
 	! cmp -s $(FAST_SRC)/$(3) $(1)/$(3)
 endef
 
-fast-compare: $(FAST_SRC)/design.json $(FAST_COMPARE_SCRIPTS) tests/cases/fast_reset_stage.sed
+fast-compare: $(FAST_SRC)/design.json $(FAST_COMPARE_SCRIPTS) tests/cases/fast_reset_stage.sed tests/cases/fast_pixel_stage.sed
 	@mkdir -p $(FAST_COMPARE)
 	$(PORT_COMPARE) --candidate $(FAST_SRC) --out $(FAST_COMPARE)/runs | tee $(FAST_COMPARE)/runs.log; test $${PIPESTATUS[0]} -eq 0
+	$(SWAP_COMPARE) --candidate $(FAST_SRC) --out $(FAST_COMPARE)/swap_edge | tee $(FAST_COMPARE)/swap_edge.log; \
+	    test $${PIPESTATUS[0]} -eq 0
 	$(call fast_case_copy,$(FAST_STAGE_SRC),tests/cases/fast_reset_stage.sed,rtl/quagga_reset_sync.sv)
 	! $(PORT_COMPARE) --candidate $(FAST_STAGE_SRC) --labels 1.3,reset-stage --select +test=workload \
 	    --out $(FAST_COMPARE)/reset_stage > $(FAST_COMPARE)/reset_stage.log
 	grep "^FAIL .*, port [a-z_]*: " $(FAST_COMPARE)/reset_stage.log
+	$(call fast_case_copy,$(FAST_PIXEL_SRC),tests/cases/fast_pixel_stage.sed,rtl/quagga_input.sv)
+	! $(SWAP_COMPARE) --candidate $(FAST_PIXEL_SRC) --labels 1.3,pixel-stage \
+	    --out $(FAST_COMPARE)/pixel_stage > $(FAST_COMPARE)/pixel_stage.log
+	grep "^FAIL .*, port [a-z_]*: " $(FAST_COMPARE)/pixel_stage.log
 
 # RESET ASSERTION
 # The fast copy's bench carries the assertions of the core reset copies. Its

@@ -30,9 +30,9 @@ def output_ports(copy):
 
 
 # SIMULATION
-def simulate(command, copy, plusargs, period_ns, trace, log, timeout):
+def simulate(command, copy, bench, plusargs, period_ns, trace, log, timeout):
     trace.unlink(missing_ok=True)
-    arguments = shlex.split(command) + bench_runs.sources(copy) + [str(Path(__file__).with_name("port_trace.sv"))]
+    arguments = shlex.split(command) + bench_runs.sources(copy, bench) + [str(Path(__file__).with_name("port_trace.sv"))]
     # The bench takes the first of two equal plusargs, so the period leads.
     arguments += [f"+period_ns={period_ns}", f"+port_trace={trace}"] + shlex.split(plusargs)
     start = time.monotonic()
@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--period-ns", default="10.0")
     parser.add_argument("--select", help="only the runs with this plusarg")
+    parser.add_argument("--bench", action="append", help="bench file that takes the place of the copy's bench")
+    parser.add_argument("--run", action="append", help="plusargs of a run of that bench")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation")
     args = parser.parse_args()
@@ -216,14 +218,16 @@ def main():
     start = time.monotonic()
 
     try:
-        runs = bench_runs.runs(args.reference, args.select)
+        if bool(args.bench) != bool(args.run):
+            raise ValueError("a bench of its own needs its runs, and runs need the bench")
+        runs = args.run or bench_runs.runs(args.reference, args.select)
         ports = output_ports(args.candidate)
         reference_ports = output_ports(args.reference)
         if ports != reference_ports:
             raise ValueError(f"outputs differ: {labels[0]} {' '.join(reference_ports)}, {labels[1]} {' '.join(ports)}")
         for copy in (args.reference, args.candidate):
-            bench_runs.sources(copy)
-        if bench_runs.runs(args.candidate) != bench_runs.runs(args.reference):
+            bench_runs.sources(copy, args.bench)
+        if not args.bench and bench_runs.runs(args.candidate) != bench_runs.runs(args.reference):
             print(f"note: the {labels[1]} copy lists other bench runs, and those of the {labels[0]} copy are used")
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL port comparison cannot run: {error}")
@@ -240,7 +244,7 @@ def main():
                 folder.mkdir(parents=True, exist_ok=True)
                 trace = folder / f"{run_name(plusargs)}.trace"
                 log = folder / f"{run_name(plusargs)}.log"
-                jobs[plusargs, side] = (pool.submit(simulate, args.simulator, copy, plusargs, args.period_ns,
+                jobs[plusargs, side] = (pool.submit(simulate, args.simulator, copy, args.bench, plusargs, args.period_ns,
                                                    trace, log, args.timeout), log, trace)
 
     failed = 0

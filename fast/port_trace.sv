@@ -1,3 +1,7 @@
+`ifndef PORT_TRACE_BENCH
+`define PORT_TRACE_BENCH quagga_tb
+`endif
+
 module port_trace;
   timeunit 1ps;
   timeprecision 1ps;
@@ -20,12 +24,12 @@ module port_trace;
   // step of the edge has settled. Where edges of both clocks fall in one time
   // step, the order of their lines is not defined, and the comparison sorts
   // the lines of each time step.
-  always @(posedge quagga_tb.core_clk) begin
+  always @(posedge `PORT_TRACE_BENCH.core_clk) begin
     core_edges++;
     $fstrobe(file, "%s", port_lines("core"));
   end
 
-  always @(posedge quagga_tb.link_clk) begin
+  always @(posedge `PORT_TRACE_BENCH.link_clk) begin
     link_edges++;
     $fstrobe(file, "%s", port_lines("link"));
   end
@@ -33,15 +37,15 @@ module port_trace;
   function string port_lines(string clock);
     string stamp;
     stamp = $sformatf("%0t %s", $time, clock);
-    return {$sformatf("%s chan_en %h\n", stamp, quagga_tb.dut.chan_en),
-            $sformatf("%s chan_pre %b\n", stamp, quagga_tb.dut.chan_pre),
-            $sformatf("%s row_sel %h\n", stamp, quagga_tb.dut.row_sel),
-            $sformatf("%s row_dis %b\n", stamp, quagga_tb.dut.row_dis),
-            $sformatf("%s pix_ready %b\n", stamp, quagga_tb.dut.pix_ready),
-            $sformatf("%s ahb_hreadyout %b\n", stamp, quagga_tb.dut.ahb_hreadyout),
-            $sformatf("%s ahb_hresp %b\n", stamp, quagga_tb.dut.ahb_hresp),
-            $sformatf("%s ahb_hrdata %h\n", stamp, quagga_tb.dut.ahb_hrdata),
-            $sformatf("%s scan_out %h", stamp, quagga_tb.dut.scan_out)};
+    return {$sformatf("%s chan_en %h\n", stamp, `PORT_TRACE_BENCH.dut.chan_en),
+            $sformatf("%s chan_pre %b\n", stamp, `PORT_TRACE_BENCH.dut.chan_pre),
+            $sformatf("%s row_sel %h\n", stamp, `PORT_TRACE_BENCH.dut.row_sel),
+            $sformatf("%s row_dis %b\n", stamp, `PORT_TRACE_BENCH.dut.row_dis),
+            $sformatf("%s pix_ready %b\n", stamp, `PORT_TRACE_BENCH.dut.pix_ready),
+            $sformatf("%s ahb_hreadyout %b\n", stamp, `PORT_TRACE_BENCH.dut.ahb_hreadyout),
+            $sformatf("%s ahb_hresp %b\n", stamp, `PORT_TRACE_BENCH.dut.ahb_hresp),
+            $sformatf("%s ahb_hrdata %h\n", stamp, `PORT_TRACE_BENCH.dut.ahb_hrdata),
+            $sformatf("%s scan_out %h", stamp, `PORT_TRACE_BENCH.dut.scan_out)};
   endfunction
 
   // The last line tells a whole trace from one cut short.
