@@ -92,6 +92,31 @@ proc block_after_detail_place {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+
+    # LINK-DOMAIN RESET
+    # The link domain's synchronizer of core_rst_n lies 5 mm west of the pin.
+    # As one more branch of the reset tree, which also clears the region
+    # copies of the core synchronizer, it went through 28 buffers and missed
+    # its one-link-period bound by 0.72 ns on the routed trial. A buffer at
+    # the pin gives it a net of its own, which repair then drives in a few
+    # long stages.
+    set link_sync [get_pins u_core_reset_link_sync.meta*/D]
+    if {[llength $link_sync] != 1} {
+        error "placement: [llength $link_sync] link-domain reset synchronizers found"
+    }
+    lassign [[[$block findBTerm core_rst_n] getBBox] ll] pin_x pin_y
+    set master [$db findMaster sky130_fd_sc_hd__buf_16]
+    set spine [odb::dbInst_create $block $master core_reset_link_buffer]
+    set spine_net [odb::dbNet_create $block core_reset_link_net]
+    $spine setLocation [expr {$pin_x - round(40 * $dbu)}] $pin_y
+    $spine setPlacementStatus PLACED
+    [$spine findITerm A] connect [[$block findBTerm core_rst_n] getNet]
+    [$spine findITerm X] connect $spine_net
+    set load [[$block findInst [get_full_name [get_cells -of_objects $link_sync]]] findITerm D]
+    $load disconnect
+    $load connect $spine_net
+    estimate_parasitics -placement
+    repair_design
     set cluster_cells {
         gate sdlclkp_1 flop0 sdfrtp_1 flop1 sdfrtp_1 inv0 inv_2 inv1 inv_2 nand0 nand2_1 nand1 nand2_1
         nor0 nor2_1 nor1 nor2_1 mux mux2_1 aoi a21oi_1 oai o21ai_1 delay dlygate4sd3_1 diode diode_2 tie conb_1
@@ -102,7 +127,7 @@ proc block_after_detail_place {} {
     foreach clock {core_clk link_clk} {
         foreach cell [all_registers -clock $clock -edge_triggered -cells] {
             set inst [$block findInst [get_full_name $cell]]
-            lassign [[$inst getBBox] ll] x y
+            lassign [$inst getLocation] x y
             lappend flop_clocks [list $x $y $clock]
         }
     }
@@ -111,7 +136,7 @@ proc block_after_detail_place {} {
         if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
             set net [[$inst findITerm SCE] getNet]
             if {$net ne "NULL"} {
-                lassign [[$inst getBBox] ll] x y
+                lassign [$inst getLocation] x y
                 lappend test_enables [list $x $y $net]
             }
         }

@@ -143,3 +143,10 @@ fast-signoff: fast fast-synth
 	signoff run $(FAST_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory fast-checks || failed=1; \
 	exit $$failed
+
+# AREA BY KIND
+# Cell area of the grade by kind beside release 1.3's final layout.
+.PHONY: fast-area-report
+fast-area-report: $(FAST_FINAL)/$(TOP).def $(FAST_DROP_IN_DEF) fast/area_report.py
+	python3 fast/area_report.py --reference $(FAST_DROP_IN_DEF) --def $(FAST_FINAL)/$(TOP).def $(SPARE_LEFS) \
+	    | tee $(FAST_BUILD)/area_by_kind.txt

@@ -38,12 +38,16 @@ $(FAST_NETLIST): $(STAMPS)/fast_synth.sha256 $(FAST_SRC)/design.json
 
 # LAYOUT
 # The flow library's stages, with the block's own settings and steps on top
-# of the base ones, in the strip outline.
+# of the base ones, in the strip outline. The tree is built as in the strip
+# revision, for skew alone and evened out on the global routes, since the
+# base options left 0.67 ns of skew at ss on the routed trial.
+FAST_HOOKS = $(STRIP_HOOKS)
 FAST_STAMPS := $(FAST_BUILD)/stamps
 FAST_FINAL := $(FAST_BUILD)/final
 FAST_ENV = FLOW_BUILD=$(FAST_BUILD) NETLIST=$(FAST_NETLIST) BLOCK_SETTINGS=fast/settings.tcl BLOCK_SCRIPT=fast/block.tcl \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-FAST_COMMON = flow/setup.tcl flow/settings.tcl fast/settings.tcl fast/block.tcl $(FAST_SDC) $(LAYOUT_HOOKS) $(FAST_BUILD)/views/stamp
+	LAYOUT_HOOKS=$(FAST_HOOKS)
+FAST_COMMON = flow/setup.tcl flow/settings.tcl fast/settings.tcl fast/block.tcl $(FAST_SDC) $(LAYOUT_HOOKS) $(FAST_HOOKS) \
+	$(FAST_BUILD)/views/stamp
 
 .PHONY: fast fast-floorplan fast-place fast-clock fast-groute fast-report-place
 
