@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 11_fill
+open_stage $eco_start
 set block [ord::get_db_block]
 
 # VIOLATIONS
@@ -14,7 +14,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" $setup_slack $hold_slack $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "eco: nothing to mend"
-    file copy -force $build_dir/11_fill.odb $build_dir/12_eco.odb
+    file copy -force $build_dir/$eco_start.odb $build_dir/12_eco.odb
     file mtime $build_dir/12_eco.odb [clock seconds]
     exit
 }

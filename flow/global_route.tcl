@@ -12,6 +12,7 @@ global_route -congestion_report_file $report_dir/8_groute_congestion.rpt -verbos
 global_route -start_incremental
 wire_model max
 estimate_parasitics -global_routing
+run_hook after_global_route
 repair_design
 repair_timing -setup -skip_pin_swap
 wire_model min

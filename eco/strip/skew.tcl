@@ -1,6 +1,8 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 6_fill
+set start_stage [expr {[info exists ::env(SKEW_START)] ? $::env(SKEW_START) : "6_fill"}]
+set skew_stage [expr {[info exists ::env(SKEW_STAGE)] ? $::env(SKEW_STAGE) : "7_skew"}]
+open_stage $start_stage
 set block [ord::get_db_block]
 
 # CLOCK LATENCIES
@@ -9,11 +11,11 @@ set block [ord::get_db_block]
 # the 0.6 ns skew limit in the first and missed it in the second (0.635 ns).
 # The latencies are therefore read by OpenROAD with the kit's max rules, as
 # the project's skew check reads them.
-set latency_def $build_dir/6_fill.def
-set latency_file $build_dir/6_fill_latencies.txt
+set latency_def $build_dir/$start_stage.def
+set latency_file $build_dir/${start_stage}_latencies.txt
 write_def $latency_def
 exec env LATENCY_DEF=$latency_def LATENCY_FILE=$latency_file \
-    openroad -no_splash -threads $::env(THREADS) -exit eco/strip/clock_latencies.tcl > $build_dir/6_fill_latencies.log 2>@1
+    openroad -no_splash -threads $::env(THREADS) -exit eco/strip/clock_latencies.tcl > $build_dir/${start_stage}_latencies.log 2>@1
 set latencies {}
 set in [open $latency_file]
 foreach line [split [read $in] \n] {
@@ -49,7 +51,7 @@ if {[llength [get_pins $early_pins]] != [llength $early_pins]} {
 }
 puts "skew: [llength $early_pins] flops on [dict size $early] leaf nets before [format %.3f [expr {$latest - $skew_aim}]] ns"
 if {![dict size $early]} {
-    save_stage 7_skew
+    save_stage $skew_stage
     exit
 }
 
@@ -117,16 +119,16 @@ global_route -end_incremental
 # ROUTE AND FILL
 set report_dir $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/7_skew_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-if {[check_antennas -report_file $report_dir/7_skew_antenna.rpt] > 0} {
+detailed_route -output_drc $report_dir/${skew_stage}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+if {[check_antennas -report_file $report_dir/${skew_stage}_antenna.rpt] > 0} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-    detailed_route -output_drc $report_dir/7_skew_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    check_antennas -report_file $report_dir/7_skew_antenna.rpt
+    detailed_route -output_drc $report_dir/${skew_stage}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    check_antennas -report_file $report_dir/${skew_stage}_antenna.rpt
 }
 filler_placement $fill_cells
 global_connect
 check_placement
-save_stage 7_skew
+save_stage $skew_stage
 
-extract_corners 7_skew
-report_stage 7_skew
+extract_corners $skew_stage
+report_stage $skew_stage
