@@ -6,7 +6,7 @@ include tools/simulation.mk
 CHECK_STEPS := functions spare-lock place equivalence early floorplan four-state
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: check check-functions check-function check-mask-function check-spare-lock check-metal-function check-place check-equivalence check-early check-four-state
+.PHONY: check check-functions check-function check-mask-function check-spare-lock check-metal-function check-fast-function check-place check-equivalence check-early check-four-state
 
 check:
 	@passed=0; failed=0; \
@@ -20,10 +20,12 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The checks of the RTL and bench of release 1.0, of release 1.1's copy and
-# of the 1.3 copy are independent, and run side by side to keep CI short.
+# The checks of the RTL and bench of release 1.0, of release 1.1's copy, of
+# the 1.3 copy and of the fast copy are independent, and run side by side to
+# keep CI short.
 check-functions:
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-function check-mask-function check-metal-function
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target check-function check-mask-function check-metal-function \
+	    check-fast-function
 
 check-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
@@ -40,6 +42,10 @@ check-spare-lock:
 # The metal-only revision's RTL and bench are the 1.3 copy's.
 check-metal-function: metal-source
 	signoff run signoff/$(TOP)_strip_metal.toml --only lock,design,bench --out build/signoff-metal-function
+
+# The 100 MHz grade's RTL and bench are the fast copy's, with its own lock.
+check-fast-function: fast-source
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench --out build/signoff-fast-function
 
 check-place: place
 

@@ -28,8 +28,9 @@ source [file join [file dirname [info script]] common.sdc]
 # core_rst_n, which reaches the far regions late. Its recovery gets two
 # cycles: the first stage is still low at the first edge after release, so
 # a copy released late still takes 0 there and 1 at the second edge, as on
-# time. The fast bench asserts exactly that at every release. Removal keeps
-# its usual check.
+# time. A testbench assertion holds exactly that at every release of the
+# bench's resets run (make fast-reset-assertion). Removal keeps its usual
+# check.
 set reset_copy_clears [required pins u_core_reset_sync.sync*/RESET_B]
 set_multicycle_path -setup 2 -from [get_ports core_rst_n] -to $reset_copy_clears
 set_multicycle_path -hold 1 -from [get_ports core_rst_n] -to $reset_copy_clears

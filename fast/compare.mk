@@ -50,9 +50,11 @@ fast-compare: $(FAST_SRC)/design.json $(FAST_COMPARE_SCRIPTS) tests/cases/fast_r
 	grep "^FAIL .*, port [a-z_]*: " $(FAST_COMPARE)/pixel_stage.log
 
 # RESET ASSERTION
-# The fast copy's bench carries the assertions of the core reset copies. Its
-# resets run must release the core at least once and pass them, and the case
-# under tests/cases, which takes meta out of the reset, must fail them.
+# The assertions of the core reset copies are bound into the fast copy's
+# bench for this check alone, since sign-off's bench may not reach inside
+# the design. The resets run must release the core at least once and pass
+# them, and the case under tests/cases, which takes meta out of the reset,
+# must fail them.
 FAST_RESET := $(FAST_BUILD)/reset
 FAST_META_SRC := $(FAST_RESET)/meta_clear_removed/src
 FAST_RESET_PASS := RESET ASSERTION .*: [0-9]+ copies, [1-9][0-9]* releases, 0 failures
@@ -60,14 +62,14 @@ FAST_RESET_PASS := RESET ASSERTION .*: [0-9]+ copies, [1-9][0-9]* releases, 0 fa
 fast-reset-assertion: $(FAST_SRC)/design.json fast/reset_assertions.sv fast/bench_runs.py tests/cases/fast_meta_clear_removed.sed
 	@mkdir -p $(FAST_RESET)
 	run=$$(python3 fast/bench_runs.py plusargs $(FAST_SRC) --select +test=resets) && \
-	    files=$$(python3 fast/bench_runs.py files $(FAST_SRC)) && \
+	    files="$$(python3 fast/bench_runs.py files $(FAST_SRC)) fast/reset_assertions.sv" && \
 	    $(RUN_RESET_ASSERTION) $$files +period_ns=$(FAST_PERIOD_NS) $$run > $(FAST_RESET)/fast.log 2>&1; \
 	    status=$$?; grep -E "^BENCH|RESET ASSERTION" $(FAST_RESET)/fast.log; exit $$status
 	grep -q "^BENCH PASS" $(FAST_RESET)/fast.log
 	grep -Eq "$(FAST_RESET_PASS)" $(FAST_RESET)/fast.log
 	$(call fast_case_copy,$(FAST_META_SRC),tests/cases/fast_meta_clear_removed.sed,rtl/quagga_reset_sync.sv)
 	run=$$(python3 fast/bench_runs.py plusargs $(FAST_META_SRC) --select +test=resets) && \
-	    files=$$(python3 fast/bench_runs.py files $(FAST_META_SRC)) && \
+	    files="$$(python3 fast/bench_runs.py files $(FAST_META_SRC)) fast/reset_assertions.sv" && \
 	    ! $(RUN_RESET_ASSERTION) $$files +period_ns=$(FAST_PERIOD_NS) $$run > $(FAST_RESET)/meta_clear_removed.log 2>&1
 	grep -m 1 "RESET ASSERTION FAIL .* meta is not low .*(meta 1, " $(FAST_RESET)/meta_clear_removed.log
 	grep "RESET ASSERTION [^F]" $(FAST_RESET)/meta_clear_removed.log

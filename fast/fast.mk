@@ -2,7 +2,7 @@
 # Release 1.4 implements release 1.3's function again at 100 MHz in the
 # strip outline, with base layers of its own. Its patch is applied to a copy
 # of release 1.3's patched copy in a folder of its own and synthesised there.
-FAST_BUILD := build/fast
+FAST_BUILD ?= build/fast
 FAST_SRC := $(FAST_BUILD)/src
 FAST_SYNTH_DIR := $(FAST_BUILD)/synth
 FAST_NETLIST := $(FAST_SYNTH_DIR)/$(TOP).v
@@ -80,7 +80,17 @@ $(eval $(call fast_stage,8_groute,$(FAST_BUILD)/7_repair.odb,flow/global_route.t
 $(eval $(call fast_stage,9_antenna,$(FAST_BUILD)/8_groute.odb,flow/antenna.tcl))
 $(eval $(call fast_stage,10_route,$(FAST_BUILD)/9_antenna.odb,flow/detail_route.tcl))
 $(eval $(call fast_stage,11_fill,$(FAST_BUILD)/10_route.odb,flow/fill.tcl))
-$(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_fill.odb,flow/eco.tcl))
+
+# CLOCK SKEW
+# As in the strip revision, flops that the routed tree clocks more than the
+# aim ahead of the latest get a clock buffer of their own, with latencies
+# read on the kit's extraction and the spare flops counted.
+fast_inputs_11_skew = $(FAST_BUILD)/11_fill.odb eco/strip/skew.tcl eco/strip/clock_latencies.tcl $(FAST_COMMON)
+fast_command_11_skew = SKEW_START=11_fill SKEW_STAGE=11_skew SPARE_CLOCKS=1 $(FAST_ENV) $(RUN_LAYOUT) eco/strip/skew.tcl
+$(FAST_BUILD)/11_skew.odb: $(FAST_STAMPS)/11_skew.sha256
+	$(fast_command_11_skew) > $(FAST_BUILD)/11_skew.log 2>&1 || (tail -20 $(FAST_BUILD)/11_skew.log; exit 1)
+
+$(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_skew.odb,flow/eco.tcl))
 
 $(FAST_BUILD)/5_place.def: $(FAST_BUILD)/5_place.odb ;
 

@@ -21,5 +21,8 @@ set reset_branch_reach 0
 # CLOCK TREE
 set channel_port_flops u_output.g_group*.group_chan_en*
 
+# ECO
+set eco_start 11_skew
+
 # SPARE CELLS
 set spare_clusters fast/clusters.txt
