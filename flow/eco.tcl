@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 # Only what fails is repaired, with a small hold margin, so that the patch
 # stays small.
 global_route -start_incremental
+run_hook before_eco_repair
 if {$electrical > 0} {
     repair_design
 }

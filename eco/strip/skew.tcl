@@ -66,18 +66,31 @@ set dbu [$block getDbUnitsPerMicron]
 dict for {net pins} $early {
     set x 0
     set y 0
+    set held {}
     foreach pin $pins {
-        lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] inst_x inst_y
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        lassign [$inst getLocation] inst_x inst_y
         set x [expr {$x + $inst_x}]
         set y [expr {$y + $inst_y}]
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+        }
     }
     set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
     set driver [get_property [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]] ref_name]
     if {![string match sky130_fd_sc_hd__clkbuf_* $driver]} {
         set driver sky130_fd_sc_hd__clkbuf_8
     }
+    # Spare flops keep their masters and places, but may take a clock
+    # buffer in front of them like any other flop.
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
     insert_buffer -buffer_cell $driver -load_pins [get_pins $pins] -buffer_name clock_skew -net_name clock_skew \
         -location $location
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
     puts "skew: [llength $pins] flops of $net behind a $driver"
 
 }
