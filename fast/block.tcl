@@ -78,7 +78,168 @@ proc block_before_global_place {} {
         $fence addInst [$block findInst $name]
     }
     puts "placement: [llength $flops] AHB interface flops fenced at the east edge"
+    set out [open $::build_dir/ahb_interface.txt w]
+    foreach name [lsort $flops] {
+        puts $out [string map {\\ {}} $name]
+    }
+    close $out
     puts "placement: fenced [lsort $flops]"
+}
+
+# RESET TRUNKS
+# Repair buffers each region's reset as one chain along its Steiner tree, so
+# loads far from the copy that drives them come late: the AHB register
+# file's copy reached its flops beside the gain SRAMs, 3.1 mm west, through
+# 8.5 ns of buffers on the routed trial. Loads are taken in square bins, and
+# a bin beyond the reach gets a buffer of its own beside the copy, which
+# repair then drives in a few long stages.
+proc reset_trunks {reach bin} {
+    set block [ord::get_db_block]
+    set trunks 0
+    foreach flop [get_cells u_core_reset_sync.sync*] {
+        set flop_inst [$block findInst [get_full_name $flop]]
+        set roots {}
+        foreach iterm [[[$flop_inst findITerm Q] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {__mux2i?_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend roots [[$output getNet] getName]
+                    }
+                }
+            }
+        }
+        if {[llength $roots] != 1} {
+            error "reset trunks: no scan bypass found behind [get_full_name $flop]"
+        }
+        incr trunks [reset_trunk_tree [lindex $roots 0] $reach $bin]
+    }
+    puts "reset trunks: $trunks trunk buffers"
+}
+
+# Synthesis drives some reset nets through inverters, whose nets are
+# trunked too.
+proc reset_trunk_tree {root_name reach bin} {
+    set block [ord::get_db_block]
+    set trunks 0
+    set roots [list $root_name]
+    while {[llength $roots]} {
+        set roots [lassign $roots root_name]
+        incr trunks [reset_trunk_net $root_name $reach $bin]
+        foreach iterm [[$block findNet $root_name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {__(clk)?inv_} [[$inst getMaster] getName]]} {
+                lappend roots [[[$inst findITerm Y] getNet] getName]
+            }
+        }
+    }
+    return $trunks
+}
+
+proc reset_trunk_net {root_name reach bin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [$block findNet $root_name]
+    set buffers {}
+    set loads {}
+    reset_tree $root buffers loads
+    if {[llength $buffers]} {
+        remove_buffers {*}[lmap inst $buffers { string map {\\ {}} [$inst getName] }]
+    }
+    set root [$block findNet $root_name]
+    lassign [[[$root getFirstOutput] getInst] getLocation] driver_x driver_y
+
+    set bins {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set key [list [expr {int($x / ($bin * $dbu))}] [expr {int($y / ($bin * $dbu))}]]
+        dict lappend bins $key [list [string map {\\ {}} [[$iterm getInst] getName]] $x $y]
+    }
+    set sta_pins {}
+    foreach pin [get_pins -of_objects [get_nets [string map {\\ {}} $root_name]] -filter "direction == input"] {
+        dict set sta_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set trunks 0
+    dict for {key members} $bins {
+        set x 0
+        set y 0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 1]}]
+            set y [expr {$y + [lindex $member 2]}]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) < $reach * $dbu} continue
+        set pins [lmap member $members { dict get $sta_pins [lindex $member 0] }]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -buffer_name reset_trunk -net_name reset_trunk \
+            -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+        incr trunks
+    }
+    puts "reset trunks: $root_name, [llength $buffers] buffers taken off, [dict size $bins] bins, $trunks trunks"
+    return $trunks
+}
+
+# AHB INTERFACE CLOCK
+# The AHB inputs are timed from the flop nearest the mean clock arrival, and
+# the tree clocks the fenced interface flops at the east edge, near its
+# root, ahead of it: by 0.42 ns on a routed trial, where their inputs missed
+# setup by 0.2 ns and the paths that they launch had 0.6 ns to spare. On
+# the routed layout, the interface flops of a leaf net whose inputs miss
+# take clock buffers in front of them, as many as the miss asks and the
+# launched paths and hold at the fast corner allow.
+proc block_before_eco_repair {} {
+    global build_dir ahb_clock_step ahb_clock_hold_ratio
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set in [open $build_dir/ahb_interface.txt]
+    set names [split [string trim [read $in]] \n]
+    close $in
+    set groups {}
+    foreach name $names {
+        set clock_pin [get_pins $name/CLK]
+        if {[llength $clock_pin] != 1} {
+            error "eco: no clock pin on the interface flop $name"
+        }
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $name
+    }
+    set inserted 0
+    dict for {net members} $groups {
+        set want 0.0
+        set room inf
+        foreach name $members {
+            set setup [get_property [get_pins $name/D] slack_max]
+            set launch [get_property [get_pins $name/Q] slack_max]
+            set hold [get_property [get_pins $name/D] slack_min]
+            set want [expr {max($want, -$setup + 0.05)}]
+            set room [expr {min($room, $launch - 0.10, ($hold - 0.05) / $ahb_clock_hold_ratio)}]
+        }
+        if {$want <= 0.05} continue
+        set count [expr {int(ceil($want / $ahb_clock_step))}]
+        while {$count > 0 && $count * $ahb_clock_step > $room} {
+            incr count -1
+        }
+        puts [format "eco: %d interface flops on %s want %.3f ns later, %.3f ns of room, %d clock buffers" \
+            [llength $members] $net $want $room $count]
+        if {$count == 0} continue
+        set x 0
+        set y 0
+        foreach name $members {
+            lassign [[$block findInst $name] getLocation] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
+        }
+        set location [list [expr {double($x) / [llength $members] / $dbu}] [expr {double($y) / [llength $members] / $dbu}]]
+        set loads [get_pins [lmap name $members { string cat $name /CLK }]]
+        for {set level 0} {$level < $count} {incr level} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $loads -buffer_name ahb_clock_delay \
+                -net_name ahb_clock_delay -location $location
+            set loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects \
+                [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]] -filter "direction == input"]
+            incr inserted
+        }
+    }
+    puts "eco: $inserted clock buffers in front of AHB interface flops"
 }
 
 # SPARE CLUSTERS
@@ -88,7 +249,7 @@ proc block_before_global_place {} {
 # tree is built, so that they end on leaf nets and their flops count in the
 # skew. The spare cells keep their masters through every repair.
 proc block_after_detail_place {} {
-    global spare_clusters
+    global spare_clusters reset_trunk_reach reset_trunk_bin
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -115,6 +276,7 @@ proc block_after_detail_place {} {
     set load [[$block findInst [get_full_name [get_cells -of_objects $link_sync]]] findITerm D]
     $load disconnect
     $load connect $spine_net
+    reset_trunks $reset_trunk_reach $reset_trunk_bin
     estimate_parasitics -placement
     repair_design
     set cluster_cells {

@@ -40,13 +40,14 @@ $(FAST_NETLIST): $(STAMPS)/fast_synth.sha256 $(FAST_SRC)/design.json
 # The flow library's stages, with the block's own settings and steps on top
 # of the base ones, in the strip outline. The tree is built as in the strip
 # revision, for skew alone and evened out on the global routes, since the
-# base options left 0.67 ns of skew at ss on the routed trial.
-FAST_HOOKS = $(STRIP_HOOKS)
+# base options left 0.67 ns of skew at ss on the routed trial. On the
+# routed layout it may spend skew on the data paths.
+FAST_HOOKS := tools/fast_hooks.tcl
 FAST_STAMPS := $(FAST_BUILD)/stamps
 FAST_FINAL := $(FAST_BUILD)/final
 FAST_ENV = FLOW_BUILD=$(FAST_BUILD) NETLIST=$(FAST_NETLIST) BLOCK_SETTINGS=fast/settings.tcl BLOCK_SCRIPT=fast/block.tcl \
 	LAYOUT_HOOKS=$(FAST_HOOKS)
-FAST_COMMON = flow/setup.tcl flow/settings.tcl fast/settings.tcl fast/block.tcl $(FAST_SDC) $(LAYOUT_HOOKS) $(FAST_HOOKS) \
+FAST_COMMON = flow/setup.tcl flow/settings.tcl fast/settings.tcl fast/block.tcl $(FAST_SDC) $(LAYOUT_HOOKS) $(STRIP_HOOKS) $(FAST_HOOKS) \
 	$(FAST_BUILD)/views/stamp
 
 .PHONY: fast fast-floorplan fast-place fast-clock fast-groute fast-report-place
@@ -90,7 +91,9 @@ fast_command_11_skew = SKEW_START=11_fill SKEW_STAGE=11_skew SPARE_CLOCKS=1 $(FA
 $(FAST_BUILD)/11_skew.odb: $(FAST_STAMPS)/11_skew.sha256
 	$(fast_command_11_skew) > $(FAST_BUILD)/11_skew.log 2>&1 || (tail -20 $(FAST_BUILD)/11_skew.log; exit 1)
 
-$(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_skew.odb,flow/eco.tcl))
+$(FAST_BUILD)/ahb_interface.txt: $(FAST_BUILD)/3_global.odb ;
+
+$(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_skew.odb $(FAST_BUILD)/ahb_interface.txt,flow/eco.tcl))
 
 $(FAST_BUILD)/5_place.def: $(FAST_BUILD)/5_place.odb ;
 

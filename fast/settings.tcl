@@ -17,12 +17,18 @@ set ahb_fence_top 750.0
 # the second stage follow their regions' loads.
 set reset_anchor_cells u_core_reset_sync.meta*
 set reset_branch_reach 0
+set reset_trunk_reach 600.0       ;# um from the copy to a bin that gets a trunk
+set reset_trunk_bin 400.0         ;# um, side of a load bin
 
 # CLOCK TREE
+set routed_skew_limit 0.55        ;# ns at ss, 50 ps under the core limit
+set useful_skew 0.4               ;# ns that the routed tree may spend on data paths
 set channel_port_flops u_output.g_group*.group_chan_en*
 
 # ECO
 set eco_start 11_skew
+set ahb_clock_step 0.23           ;# ns at ss that a clkbuf_4 adds before a few flops
+set ahb_clock_hold_ratio 0.4      ;# ff delay of that buffer over its ss delay
 
 # SPARE CELLS
 set spare_clusters fast/clusters.txt
