@@ -15,7 +15,7 @@ buses go straight into a flop.
 ============================ ===== ========== ====== ================================================
 port                         dir   clock      edge   function
 ============================ ===== ========== ====== ================================================
-``core_clk``                 in    -          east   core and AHB clock (HCLK), 80 MHz
+``core_clk``                 in    -          east   core and AHB clock (HCLK), 80 MHz (100 in the fast grade)
 ``core_rst_n``               in    async      east   core reset, active low (HRESETn)
 ``link_clk``                 in    -          west   pixel link clock, 50 MHz
 ``link_rst_n``               in    async      west   link reset, active low

@@ -539,3 +539,58 @@ the nearest scan chain in metal (``spare_11_flop0`` in chain 4,
 ``scan_en``. The second flop of each enabled gate now takes clock edges
 and loads its tied-low data. The connection list is
 ``eco/metal/connections.txt``, and 307 spare cells remain.
+
+100 MHz grade
+-------------
+
+Release 1.4 adds a speed grade, ``quagga_lsc_fast``, that runs ``core_clk``
+at 100 MHz. It implements release 1.3's function again in the strip
+outline, with base layers of its own, and is a drop-in for
+``quagga_lsc_strip_metal``: ports, pin places, pin order, outline, met5
+straps and supply feeds are the same. Every output port behaves as in
+release 1.3 cycle for cycle, so the display timing in cycles, the AHB wait
+states and ERROR cycles, the landing cycles of register writes, the frame
+completion and the bank swap, and the exit from core reset are as specified
+above. ``link_clk`` stays at 50 MHz, and the input still takes one pixel per
+link cycle.
+
+================================= ===================== =====================
+figure                            80 MHz                100 MHz grade
+================================= ===================== =====================
+``core_clk``                      80 MHz (12.5 ns)      100 MHz (10 ns)
+row slot (1,152 cycles)           14.4 us               11.52 us
+subframe, refresh                 230.4 us, 4.34 kHz    184.3 us, 5.43 kHz
+frame (1,179,648 cycles)          67.8 Hz               84.8 Hz
+minimum core reset                200 ns (16 cycles)    200 ns (20 cycles)
+SRAM power in the IR analysis     4 mW each             5 mW each
+``CT_SLICES``                     3                     3
+================================= ===================== =====================
+
+The minimum core reset stays 10 ``link_clk`` cycles, which is 20
+``core_clk`` cycles at 100 MHz. Each SRAM is taken at 5 mW in the IR-drop
+analysis, the 80 MHz figure at the same energy per access.
+
+Inside, the grade differs where 10 ns left a path short:
+
+* The AHB slave's address-phase decode compares each address region and
+  the size once, and every address-phase and response flop takes one
+  AND-OR of those terms. The slave's interface flops are fenced at the east
+  edge beside the AHB pins.
+* The gain multiply forms three times the pixel in the pixel path's stage
+  before the gain arrives, takes the gain two bits at a time into
+  carry-save rows in the product stage with the low bits added there, and
+  adds the rest in the scaled stage. ``px_value`` changes on the same cycle
+  as in release 1.3.
+* The core reset synchronizer keeps its first stage beside the
+  ``core_rst_n`` pin and has 17 copies of its second stage, one for each
+  output group of 16 channels, the output bus and precharge, the scheduler
+  and row stage, the input stage with the corner-turn, the frame buffers and
+  the AHB register file. Every copy clears on ``core_rst_n`` and takes the
+  first stage's output, so every region leaves reset on the same edge, two
+  cycles after release, as before.
+* The FIFO head's frame flags are read through a one-hot copy of the read
+  pointer, and the swap point of the scheduler is registered a cycle ahead.
+
+The grade's netlist has 25,307 cells with 13,818 registers at synthesis
+(commit 5ee09b3, against 25,403 and 13,752 for release 1.3's RTL at the
+same period).
