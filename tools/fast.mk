@@ -9,3 +9,8 @@ RUN_FAST_BENCH = $(SIMULATOR) sim --seed 1 --threads 2 +define+FUNCTIONAL +defin
 RUN_PORT_COMPARE = $(RUN_FAST_BENCH) --top quagga_tb --top port_trace
 RUN_SWAP_COMPARE = $(RUN_FAST_BENCH) +define+PORT_TRACE_BENCH=quagga_swap_edge_tb --top quagga_swap_edge_tb --top port_trace
 RUN_RESET_ASSERTION = $(RUN_FAST_BENCH) --top quagga_tb
+
+# FAST GRADE SYNTHESIS
+# The 100 MHz grade is built at high effort, which the synthesis tool
+# gives about 2.5% in period times area for five times its run time.
+FAST_SYNTH_OPTIONS := -effort high

@@ -35,7 +35,9 @@ set_timing_derate -late 1.10 -cell_delay -net_delay
 
 # SYNTHESIS
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+# A block may ask for more effort (SYNTH_OPTIONS); the 80 MHz revisions
+# build at the default.
+synthesize -stages $out_dir/stages {*}[expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cells.txt
