@@ -563,7 +563,7 @@ subframe, refresh                 230.4 us, 4.34 kHz    184.3 us, 5.43 kHz
 frame (1,179,648 cycles)          67.8 Hz               84.8 Hz
 minimum core reset                200 ns (16 cycles)    200 ns (20 cycles)
 SRAM power in the IR analysis     4 mW each             5 mW each
-``CT_SLICES``                     3                     3
+``CT_SLICES``                     3                     2
 ================================= ===================== =====================
 
 The minimum core reset stays 10 ``link_clk`` cycles, which is 20
@@ -590,7 +590,13 @@ Inside, the grade differs where 10 ns left a path short:
   cycles after release, as before.
 * The FIFO head's frame flags are read through a one-hot copy of the read
   pointer, and the swap point of the scheduler is registered a cycle ahead.
+* The corner-turn has two slices per colour, the planned depth. At 100 MHz
+  a slice of 32 pixels fills in 64 core cycles and drains in 16, so two
+  slices keep one pixel per link cycle. The third slice of release 1.0 was
+  kept to come near the planned size, and at 100 MHz its area was needed:
+  with three slices the first routed layout used 48.09% of the core
+  against the 48% target.
 
-The grade's netlist has 25,307 cells with 13,818 registers at synthesis
-(commit 5ee09b3, against 25,403 and 13,752 for release 1.3's RTL at the
-same period).
+The grade's netlist has 22,749 cells with 12,273 registers at synthesis
+(commit 4d6357c). With three slices it had 25,307 and 13,818, and release
+1.3's RTL synthesized at 10 ns has 25,403 and 13,752.

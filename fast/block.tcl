@@ -93,26 +93,41 @@ proc block_before_global_place {} {
 # 8.5 ns of buffers on the routed trial. Loads are taken in square bins, and
 # a bin beyond the reach gets a buffer of its own beside the copy, which
 # repair then drives in a few long stages.
+proc single_output {inst} {
+    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+    if {[llength $outputs] != 1} {
+        error "reset trunks: [$inst getName] has [llength $outputs] outputs"
+    }
+    return [lindex $outputs 0]
+}
+
 proc reset_trunks {reach bin} {
     set block [ord::get_db_block]
     set trunks 0
     foreach flop [get_cells u_core_reset_sync.sync*] {
         set flop_inst [$block findInst [get_full_name $flop]]
-        set roots {}
+        # The copy's loads that are not flops are its scan bypass and any
+        # buffer that repair put before it. Each leads, through single
+        # gates, to a net of the region's reset.
+        set starts {}
         foreach iterm [[[$flop_inst findITerm Q] getNet] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {__mux2i?_} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend roots [[$output getNet] getName]
-                    }
-                }
+            if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential]} {
+                lappend starts [single_output $inst]
             }
         }
-        if {[llength $roots] != 1} {
+        if {![llength $starts]} {
             error "reset trunks: no scan bypass found behind [get_full_name $flop]"
         }
-        incr trunks [reset_trunk_tree [lindex $roots 0] $reach $bin]
+        foreach root $starts {
+            while {1} {
+                set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+                set inst [[lindex $loads 0] getInst]
+                if {[llength $loads] != 1 || [[$inst getMaster] isSequential] || [is_plain_buffer $inst]} break
+                set root [single_output $inst]
+            }
+            incr trunks [reset_trunk_tree [$root getName] $reach $bin]
+        }
     }
     puts "reset trunks: $trunks trunk buffers"
 }
@@ -185,9 +200,10 @@ proc reset_trunk_net {root_name reach bin} {
 # the tree clocks the fenced interface flops at the east edge, near its
 # root, ahead of it: by 0.42 ns on a routed trial, where their inputs missed
 # setup by 0.2 ns and the paths that they launch had 0.6 ns to spare. On
-# the routed layout, the interface flops of a leaf net whose inputs miss
-# take clock buffers in front of them, as many as the miss asks and the
-# launched paths and hold at the fast corner allow.
+# the routed layout, each interface flop whose input misses takes clock
+# buffers in front of it, as many as the miss asks and its launched paths,
+# hold at the fast corner and the latest flop of the tree allow. Flops of
+# one leaf net that take the same count share them.
 proc block_before_eco_repair {} {
     global build_dir ahb_clock_step ahb_clock_hold_ratio
     set block [ord::get_db_block]
@@ -195,33 +211,30 @@ proc block_before_eco_repair {} {
     set in [open $build_dir/ahb_interface.txt]
     set names [split [string trim [read $in]] \n]
     close $in
+    set latencies [clock_latencies core_clk ss]
+    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
     set groups {}
     foreach name $names {
         set clock_pin [get_pins $name/CLK]
         if {[llength $clock_pin] != 1} {
             error "eco: no clock pin on the interface flop $name"
         }
-        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $name
+        set setup [get_property [get_pins $name/D] slack_max]
+        if {$setup >= 0} continue
+        set launch [get_property [get_pins $name/Q] slack_max]
+        set hold [get_property [get_pins $name/D] slack_min]
+        set want [expr {-$setup + 0.05}]
+        set skew_room [expr {$latest - [dict get $latencies [get_full_name $clock_pin]] - 0.05}]
+        set room [expr {min($launch - 0.10, ($hold - 0.05) / $ahb_clock_hold_ratio, $skew_room)}]
+        set count [expr {min(int(ceil($want / $ahb_clock_step)), int(floor($room / $ahb_clock_step)))}]
+        puts [format "eco: %s wants %.3f ns later, has %.3f ns of room, %d clock buffers" $name $want $room [expr {max($count, 0)}]]
+        if {$count > 0} {
+            dict lappend groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $name
+        }
     }
     set inserted 0
-    dict for {net members} $groups {
-        set want 0.0
-        set room inf
-        foreach name $members {
-            set setup [get_property [get_pins $name/D] slack_max]
-            set launch [get_property [get_pins $name/Q] slack_max]
-            set hold [get_property [get_pins $name/D] slack_min]
-            set want [expr {max($want, -$setup + 0.05)}]
-            set room [expr {min($room, $launch - 0.10, ($hold - 0.05) / $ahb_clock_hold_ratio)}]
-        }
-        if {$want <= 0.05} continue
-        set count [expr {int(ceil($want / $ahb_clock_step))}]
-        while {$count > 0 && $count * $ahb_clock_step > $room} {
-            incr count -1
-        }
-        puts [format "eco: %d interface flops on %s want %.3f ns later, %.3f ns of room, %d clock buffers" \
-            [llength $members] $net $want $room $count]
-        if {$count == 0} continue
+    dict for {key members} $groups {
+        lassign $key net count
         set x 0
         set y 0
         foreach name $members {
@@ -249,7 +262,7 @@ proc block_before_eco_repair {} {
 # tree is built, so that they end on leaf nets and their flops count in the
 # skew. The spare cells keep their masters through every repair.
 proc block_after_detail_place {} {
-    global spare_clusters reset_trunk_reach reset_trunk_bin
+    global spare_clusters reset_trunk_reach reset_trunk_bin ahb_input_buffer
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -277,6 +290,22 @@ proc block_after_detail_place {} {
     $load disconnect
     $load connect $spine_net
     reset_trunks $reset_trunk_reach $reset_trunk_bin
+
+    # AHB INPUT BUFFERS
+    # The AHB inputs arrive 6.8 ns into the cycle, and the port buffers,
+    # inserted at the smallest size, cost up to 0.45 ns on the decode in a
+    # routed trial, where setup repair left them. They take a stronger size.
+    set sized 0
+    foreach port [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready}] {
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_plain_buffer $inst] && [[$inst getMaster] getName] ne $ahb_input_buffer} {
+                replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $ahb_input_buffer
+                incr sized
+            }
+        }
+    }
+    puts "placement: $sized AHB input buffers sized to $ahb_input_buffer"
     estimate_parasitics -placement
     repair_design
     set cluster_cells {

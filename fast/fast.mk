@@ -8,6 +8,7 @@ FAST_SYNTH_DIR := $(FAST_BUILD)/synth
 FAST_NETLIST := $(FAST_SYNTH_DIR)/$(TOP).v
 FAST_PATCH := fast/fast.patch
 FAST_SDC := constraints/fast_func.sdc constraints/shift.sdc constraints/common.sdc
+FAST_SYNTH_SDC := constraints/fast_synthesis.sdc
 FAST_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_SRC)/design.json"))["files"]))')
 
 .PHONY: fast-source fast-synth
@@ -26,14 +27,15 @@ $(FAST_SRC)/design.json: $(METAL_SRC)/design.json $(FAST_PATCH) eco/mask/relocat
 	python3 eco/mask/relocate.py $(FAST_SRC)
 
 # SYNTHESIS
-inputs_fast_synth = $(FAST_SRC)/design.json $(MASK_SOURCES) $(MASK_PATCH) $(METAL_PATCH) $(FAST_PATCH) $(FAST_SDC) \
+inputs_fast_synth = $(FAST_SRC)/design.json $(MASK_SOURCES) $(MASK_PATCH) $(METAL_PATCH) $(FAST_PATCH) $(FAST_SDC) $(FAST_SYNTH_SDC) \
 	$(SRAM_VIEWS) flow/settings.tcl tools/synth.tcl
-command_fast_synth = FUNC_SDC=constraints/fast_func.sdc $(RUN_SYNTHESIS)
+command_fast_synth = FUNC_SDC=$(FAST_SYNTH_SDC) SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' $(RUN_SYNTHESIS)
 
 $(FAST_NETLIST): SYNTH_DIR := $(FAST_SYNTH_DIR)
 $(FAST_NETLIST): $(STAMPS)/fast_synth.sha256 $(FAST_SRC)/design.json
 	@mkdir -p $(FAST_SYNTH_DIR)
-	RTL_FILES="$(FAST_RTL_FILES)" SYNTH_DIR=$(FAST_SYNTH_DIR) FUNC_SDC=constraints/fast_func.sdc $(RUN_SYNTHESIS) 2>&1 | \
+	RTL_FILES="$(FAST_RTL_FILES)" SYNTH_DIR=$(FAST_SYNTH_DIR) FUNC_SDC=$(FAST_SYNTH_SDC) SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' \
+	    $(RUN_SYNTHESIS) 2>&1 | \
 	    tee $(FAST_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # LAYOUT

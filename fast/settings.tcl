@@ -19,6 +19,7 @@ set reset_anchor_cells u_core_reset_sync.meta*
 set reset_branch_reach 0
 set reset_trunk_reach 600.0       ;# um from the copy to a bin that gets a trunk
 set reset_trunk_bin 400.0         ;# um, side of a load bin
+set ahb_input_buffer sky130_fd_sc_hd__buf_6
 
 # CLOCK TREE
 set routed_skew_limit 0.55        ;# ns at ss, 50 ps under the core limit
