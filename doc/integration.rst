@@ -368,6 +368,35 @@ firmware sets it. Row 0's slot begins six ``core_clk`` cycles after
 edge that begins cycle 1093 of that slot stops its pulse, the first one
 after reset. Later writes act from the slot that the specification gives.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 100 MHz grade, ``quagga_lsc_fast`` (Quagga-LSC
+specification, 100 MHz grade). It is a new layout of release 1.3's
+function in the strip outline, with base layers of its own, and a drop-in
+for ``quagga_lsc_strip_metal``: ports, pin shapes, pin order, outline, met5
+straps and supply feeds are the same, so the chip can take either grade in
+the same place. The grade's sign-off configuration holds its ports, pins,
+pin order and outline to the metal-only revision's final layout.
+
+Chip integration sees these differences:
+
+- ``core_clk`` runs at 100 MHz, and the AHB fabric with it. The port
+  budgets are those of the 80 MHz revisions (AHB 6.8 ns in and out,
+  channel outputs 4.4 ns, row outputs 5.0 ns), now in a 10 ns cycle.
+- The minimum core reset is 20 ``core_clk`` cycles (200 ns).
+- Each SRAM is taken at 5 mW in the IR-drop analysis.
+- The clock tree is new, and so are its insertion delay and the timing
+  models. The AHB interface flops sit in a fence at the east edge beside
+  the AHB pins, and some of them take a clock buffer of their own so that
+  they are clocked nearer the mean arrival from which the AHB budgets
+  count.
+- The core reset synchronizer has a copy of its second stage in each
+  region. Their recovery from ``core_rst_n`` is timed over two cycles, and
+  the chip's reset must meet the AHB input budget at the pin as before.
+- The spare clusters are placed before the clock tree, with release 1.2's
+  contents, at places chosen for this layout (``fast/clusters.txt``).
+
 Views
 -----
 

@@ -97,6 +97,16 @@ $(FAST_BUILD)/ahb_interface.txt: $(FAST_BUILD)/3_global.odb ;
 
 $(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_skew.odb $(FAST_BUILD)/ahb_interface.txt,flow/eco.tcl))
 
+# ANTENNA DIODES
+# As in the strip revision, OpenROAD's antenna check, which sign-off uses,
+# finds nets into SRAM inputs that the router's check passed, and a diode
+# goes beside each such pin. The first sign-off of a 10 ns layout failed on
+# a gain SRAM's addr1[4] (side-area ratio 1287 against 400).
+fast_inputs_13_diodes = $(FAST_BUILD)/12_eco.odb eco/strip/diodes.tcl eco/strip/antenna_check.tcl $(FAST_COMMON)
+fast_command_13_diodes = DIODES_START=12_eco DIODES_STAGE=13_diodes $(FAST_ENV) $(RUN_LAYOUT) eco/strip/diodes.tcl
+$(FAST_BUILD)/13_diodes.odb: $(FAST_STAMPS)/13_diodes.sha256
+	$(fast_command_13_diodes) > $(FAST_BUILD)/13_diodes.log 2>&1 || (tail -20 $(FAST_BUILD)/13_diodes.log; exit 1)
+
 $(FAST_BUILD)/5_place.def: $(FAST_BUILD)/5_place.odb ;
 
 fast-floorplan: $(FAST_BUILD)/1_floorplan.odb
@@ -105,7 +115,7 @@ fast-clock: $(FAST_BUILD)/7_repair.odb
 fast-groute: $(FAST_BUILD)/8_groute.odb
 
 # FINAL VIEWS, GDS AND PICTURE
-fast_inputs_final = $(FAST_BUILD)/12_eco.odb flow/write_final.tcl $(FAST_COMMON)
+fast_inputs_final = $(FAST_BUILD)/13_diodes.odb flow/write_final.tcl $(FAST_COMMON)
 fast_command_final = $(FAST_ENV) $(RUN_LAYOUT) flow/write_final.tcl
 
 $(FAST_FINAL)/$(TOP).def $(FAST_FINAL)/$(TOP).v &: $(FAST_STAMPS)/final.sha256

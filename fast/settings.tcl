@@ -28,6 +28,7 @@ set channel_port_flops u_output.g_group*.group_chan_en*
 
 # ECO
 set eco_start 11_skew
+set final_start 13_diodes
 set ahb_clock_step 0.23           ;# ns at ss that a clkbuf_4 adds before a few flops
 set ahb_clock_hold_ratio 0.4      ;# ff delay of that buffer over its ss delay
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 12_eco
+open_stage $final_start
 set final_dir $build_dir/final
 file mkdir $final_dir
 

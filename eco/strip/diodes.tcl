@@ -1,6 +1,8 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 8_eco
+set start_stage [expr {[info exists ::env(DIODES_START)] ? $::env(DIODES_START) : "8_eco"}]
+set diode_stage [expr {[info exists ::env(DIODES_STAGE)] ? $::env(DIODES_STAGE) : "9_diodes"}]
+open_stage $start_stage
 set block [ord::get_db_block]
 
 # ANTENNA CHECK
@@ -8,14 +10,14 @@ set block [ord::get_db_block]
 # sign-off check fails (side-area ratio 655 against 400 at the gain SRAM's
 # csb1): it counted the driver's diffusion, which only a higher metal
 # joins. OpenROAD's check, which sign-off uses, finds such nets here.
-set antenna_def $build_dir/8_eco.def
-set antenna_report $build_dir/reports/9_diodes_antenna.rpt
+set antenna_def $build_dir/$start_stage.def
+set antenna_report $build_dir/reports/${diode_stage}_antenna.rpt
 file mkdir $build_dir/reports
 write_def $antenna_def
 exec env ANTENNA_DEF=$antenna_def ANTENNA_REPORT=$antenna_report \
-    openroad -no_splash -exit eco/strip/antenna_check.tcl > $build_dir/9_diodes_check.log 2>@1
+    openroad -no_splash -exit eco/strip/antenna_check.tcl > $build_dir/${diode_stage}_check.log 2>@1
 if {![file exists $antenna_report]} {
-    error "diodes: no antenna report from $build_dir/9_diodes_check.log"
+    error "diodes: no antenna report from $build_dir/${diode_stage}_check.log"
 }
 
 # Each violating gate pin, by net.
@@ -35,7 +37,7 @@ foreach line [split [read $in] \n] {
 close $in
 puts "diodes: [dict size $violations] gate pins break an antenna rule"
 if {![dict size $violations]} {
-    save_stage 9_diodes
+    save_stage $diode_stage
     exit
 }
 
@@ -88,17 +90,17 @@ global_route -end_incremental
 # ROUTE AND FILL
 set report_dir $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/9_diodes_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $report_dir/${diode_stage}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement
-save_stage 9_diodes
+save_stage $diode_stage
 
 # SECOND CHECK
 # The rerouted nets must now pass the same check.
 write_def $antenna_def
 exec env ANTENNA_DEF=$antenna_def ANTENNA_REPORT=$antenna_report.after \
-    openroad -no_splash -exit eco/strip/antenna_check.tcl > $build_dir/9_diodes_check_after.log 2>@1
+    openroad -no_splash -exit eco/strip/antenna_check.tcl > $build_dir/${diode_stage}_check_after.log 2>@1
 set in [open $antenna_report.after]
 set left [regexp -all {VIOLATED} [read $in]]
 close $in
@@ -106,5 +108,5 @@ if {$left} {
     error "diodes: $left antenna violations left after the diodes, see $antenna_report.after"
 }
 
-extract_corners 9_diodes
-report_stage 9_diodes
+extract_corners $diode_stage
+report_stage $diode_stage
