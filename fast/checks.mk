@@ -27,24 +27,26 @@ fast-pins: $(FAST_FINAL)/$(TOP).def $(FAST_DROP_IN_DEF)
 	grep -q "^FAIL south_moved_north" $(FAST_CASES)/pins_moved.log
 
 # FLOORPLAN
-# Utilization, pin sides, keep-outs, macro orientation, chains and routing
-# layers on the final DEF, and the supply feeds of the configuration. The
-# cases drop the rows below y = 300 um, and move a scan pin below the
-# northern 85% of the west edge.
+# Pin sides, keep-outs, macro orientation, chains and routing layers on the
+# placed DEF, utilization on the final one, and the supply feeds of the
+# configuration. The cases drop the rows below y = 300 um, and move a scan
+# pin below the northern 85% of the west edge.
 FAST_FLOORPLAN = python3 scripts/check_floorplan.py --chains $(FAST_BUILD)/scan_chains.txt \
 	--lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+FAST_UTILIZATION = $(FAST_FLOORPLAN) --utilization-only
 
-fast-floorplan: $(FAST_FINAL)/$(TOP).def $(FAST_BUILD)/scan_chains.txt
+fast-floorplan: $(FAST_FINAL)/$(TOP).def $(FAST_BUILD)/5_place.def $(FAST_BUILD)/scan_chains.txt
 	@mkdir -p $(FAST_CASES)
-	$(FAST_FLOORPLAN) --def $(FAST_FINAL)/$(TOP).def
+	$(FAST_FLOORPLAN) --def $(FAST_BUILD)/5_place.def
+	$(FAST_UTILIZATION) --def $(FAST_FINAL)/$(TOP).def
 	python3 signoff/power_sources.py --die-bottom $(STRIP_DIE_BOTTOM) --check $(FAST_CONFIG)
 	sed -f tests/cases/strip_core_shrunk.sed $(FAST_FINAL)/$(TOP).def > $(FAST_CASES)/core_shrunk.def
 	! cmp -s $(FAST_FINAL)/$(TOP).def $(FAST_CASES)/core_shrunk.def
-	! $(FAST_FLOORPLAN) --def $(FAST_CASES)/core_shrunk.def > $(FAST_CASES)/core_shrunk.log
+	! $(FAST_UTILIZATION) --def $(FAST_CASES)/core_shrunk.def > $(FAST_CASES)/core_shrunk.log
 	grep -q "FAIL utilization" $(FAST_CASES)/core_shrunk.log
 	sed -f tests/cases/scan_pin_below_northern_share.sed flow/quagga_lsc.pins > $(FAST_CASES)/scan_pin_below.pins
 	! cmp -s flow/quagga_lsc.pins $(FAST_CASES)/scan_pin_below.pins
-	! $(FAST_FLOORPLAN) --def $(FAST_FINAL)/$(TOP).def --pins $(FAST_CASES)/scan_pin_below.pins > $(FAST_CASES)/scan_pin_below.log
+	! $(FAST_FLOORPLAN) --def $(FAST_BUILD)/5_place.def --pins $(FAST_CASES)/scan_pin_below.pins > $(FAST_CASES)/scan_pin_below.log
 
 # SCAN CHAINS
 # Balance of chains 1 to 7, and no spare flop in a chain. The cases stitch

@@ -39,6 +39,23 @@ proc readers {net} {
     return $found
 }
 
+proc nearest_reader {inst readers members} {
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_distance inf
+    foreach reader $readers {
+        set reader_inst [$reader getInst]
+        if {[[$reader getMTerm] getName] ne "D" || ![dict exists $members [$reader_inst getName]]} continue
+        lassign [$reader_inst getLocation] reader_x reader_y
+        set distance [expr {abs($reader_x - $x) + abs($reader_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $reader]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc segments {cells} {
     set block [ord::get_db_block]
     set members {}
@@ -53,7 +70,14 @@ proc segments {cells} {
         set net [[[$block findInst $name] findITerm Q] getNet]
         if {$net eq "NULL"} continue
         set found [readers $net]
-        if {[llength $found] != 1 || $found eq "PORT"} continue
+        if {"PORT" in $found} continue
+        if {[llength $found] > 1} {
+            # A synchronizer's first stage with a second stage in each
+            # region goes right ahead of the nearest of them.
+            if {![regexp {\.meta(\[|\$|$)} $name]} continue
+            set found [nearest_reader [$block findInst $name] $found $members]
+            if {![llength $found]} continue
+        }
         set reader [lindex $found 0]
         set reader_name [[$reader getInst] getName]
         if {[[$reader getMTerm] getName] ne "D" || ![dict exists $members $reader_name]} continue

@@ -298,13 +298,14 @@ def trace(layout, net, drivers, inverted=False):
     return reached
 
 
-def reads(layout, net, drivers):
-    """The pins that a net reaches through buffers."""
+def reads(layout, net, drivers, inverted=False):
+    """The pins that a net reaches through buffers and inverter pairs."""
     reached = []
     for instance, pin in layout.nets.get(net, []):
-        if pin == "A" and instance in drivers and not drivers[instance][1]:
-            reached += reads(layout, drivers[instance][0], drivers)
-        else:
+        if pin == "A" and instance in drivers:
+            output, inverts = drivers[instance]
+            reached += reads(layout, output, drivers, inverted != inverts)
+        elif not inverted:
             reached.append((instance, pin))
     return reached
 
