@@ -201,11 +201,13 @@ proc reset_trunk_net {root_name reach bin} {
 # root, ahead of it: by 0.42 ns on a routed trial, where their inputs missed
 # setup by 0.2 ns and the paths that they launch had 0.6 ns to spare. On
 # the routed layout, each interface flop whose input misses takes clock
-# buffers in front of it, as many as the miss asks and its launched paths,
-# hold at the fast corner and the latest flop of the tree allow. Flops of
-# one leaf net that take the same count share them.
+# buffers in front of it, as many as the miss asks and its launched paths
+# and hold at the fast corner allow, and no later than a little after the
+# latest flop of the tree, since the second skew pass then brings the
+# earliest flops up. Flops of one leaf net that take the same count share
+# them.
 proc block_before_eco_repair {} {
-    global build_dir ahb_clock_step ahb_clock_hold_ratio
+    global build_dir ahb_clock_step ahb_clock_hold_ratio ahb_clock_past_latest
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set in [open $build_dir/ahb_interface.txt]
@@ -224,7 +226,7 @@ proc block_before_eco_repair {} {
         set launch [get_property [get_pins $name/Q] slack_max]
         set hold [get_property [get_pins $name/D] slack_min]
         set want [expr {-$setup + 0.05}]
-        set skew_room [expr {$latest - [dict get $latencies [get_full_name $clock_pin]] - 0.05}]
+        set skew_room [expr {$latest + $ahb_clock_past_latest - [dict get $latencies [get_full_name $clock_pin]]}]
         set room [expr {min($launch - 0.10, ($hold - 0.05) / $ahb_clock_hold_ratio, $skew_room)}]
         set count [expr {min(int(ceil($want / $ahb_clock_step)), int(floor($room / $ahb_clock_step)))}]
         puts [format "eco: %s wants %.3f ns later, has %.3f ns of room, %d clock buffers" $name $want $room [expr {max($count, 0)}]]

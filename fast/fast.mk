@@ -97,13 +97,22 @@ $(FAST_BUILD)/ahb_interface.txt: $(FAST_BUILD)/3_global.odb ;
 
 $(eval $(call fast_stage,12_eco,$(FAST_BUILD)/11_skew.odb $(FAST_BUILD)/ahb_interface.txt,flow/eco.tcl))
 
+# SECOND SKEW PASS
+# The ECO's clock buffers make some AHB interface flops the latest of the
+# tree on the kit's extraction, 0.66 ns after the earliest in a trial, so
+# the skew stage runs once more on the repaired layout.
+fast_inputs_12_skew = $(FAST_BUILD)/12_eco.odb eco/strip/skew.tcl eco/strip/clock_latencies.tcl $(FAST_COMMON)
+fast_command_12_skew = SKEW_START=12_eco SKEW_STAGE=12_skew SPARE_CLOCKS=1 $(FAST_ENV) $(RUN_LAYOUT) eco/strip/skew.tcl
+$(FAST_BUILD)/12_skew.odb: $(FAST_STAMPS)/12_skew.sha256
+	$(fast_command_12_skew) > $(FAST_BUILD)/12_skew.log 2>&1 || (tail -20 $(FAST_BUILD)/12_skew.log; exit 1)
+
 # ANTENNA DIODES
 # As in the strip revision, OpenROAD's antenna check, which sign-off uses,
 # finds nets into SRAM inputs that the router's check passed, and a diode
 # goes beside each such pin. The first sign-off of a 10 ns layout failed on
 # a gain SRAM's addr1[4] (side-area ratio 1287 against 400).
-fast_inputs_13_diodes = $(FAST_BUILD)/12_eco.odb eco/strip/diodes.tcl eco/strip/antenna_check.tcl $(FAST_COMMON)
-fast_command_13_diodes = DIODES_START=12_eco DIODES_STAGE=13_diodes $(FAST_ENV) $(RUN_LAYOUT) eco/strip/diodes.tcl
+fast_inputs_13_diodes = $(FAST_BUILD)/12_skew.odb eco/strip/diodes.tcl eco/strip/antenna_check.tcl $(FAST_COMMON)
+fast_command_13_diodes = DIODES_START=12_skew DIODES_STAGE=13_diodes $(FAST_ENV) $(RUN_LAYOUT) eco/strip/diodes.tcl
 $(FAST_BUILD)/13_diodes.odb: $(FAST_STAMPS)/13_diodes.sha256
 	$(fast_command_13_diodes) > $(FAST_BUILD)/13_diodes.log 2>&1 || (tail -20 $(FAST_BUILD)/13_diodes.log; exit 1)
 

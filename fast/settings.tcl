@@ -31,6 +31,7 @@ set eco_start 11_skew
 set final_start 13_diodes
 set ahb_clock_step 0.23           ;# ns at ss that a clkbuf_4 adds before a few flops
 set ahb_clock_hold_ratio 0.4      ;# ff delay of that buffer over its ss delay
+set ahb_clock_past_latest 0.20    ;# ns at ss that an interface flop may come after the latest flop
 
 # SPARE CELLS
 set spare_clusters fast/clusters.txt
