@@ -224,3 +224,12 @@ that decided something has a record beside this table.
      - 0
      - 0 DRC markers on all six
      - metal 47.958%
+   * - r22 100 MHz grade: trial placement at 10 ns, 18 layouts of the fast copy, two sign-offs (layouts 2 and 14)
+     - 5ee09b3 to 7f6df44
+     - GDS; sign-off of layout 14 failed on one antenna net and the record row
+     - trial -1.542 (release 1.3's RTL, placed), -0.147 (fast RTL, placed); layout 14 met at sign-off
+     - layout 14: 0 at sign-off
+     - layout 14: met at sign-off
+     - 2 tracks at placement
+     - 0 on layout 14; 12 ``ct.1_b`` on layout 2
+     - 47.259% (layout 15), 48.093% with three slices (layout 2)
