@@ -227,22 +227,25 @@ check-scan: $(FINAL)/$(TOP).v
 
 # SIGN-OFF
 # Builds release 1.0's two revisions, the two mask revisions of release 1.1,
-# the spare revision of release 1.2 and the metal-only revision of release
-# 1.3 up to their GDS, then runs the six sign-offs and the project's own
-# checks, two at a time, since one sign-off takes up to 15 GB. Every step runs, and the target fails if any of them
+# the spare revision of release 1.2, the metal-only revision of release 1.3
+# and the 100 MHz grade of release 1.4 up to their GDS, then runs the seven
+# sign-offs and the project's own checks, two at a time, since one sign-off
+# takes up to 15 GB. Every step runs, and the target fails if any of them
 # failed. The sign-off command stays off the line of the recursive make, so
 # that make -n does not start it. SIGNOFF_FLAGS=--record writes the runs'
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 SIGNOFF_JOBS = -j $(SIGNOFF_CORES)
-SIGNOFF_TARGETS := metal-signoff spare-signoff mask-strip-signoff mask-base-signoff base-signoff strip-signoff mask-four-state
+SIGNOFF_TARGETS := fast-signoff metal-signoff spare-signoff mask-strip-signoff mask-base-signoff base-signoff strip-signoff \
+	mask-four-state
 
 signoff:
 	$(MAKE) --no-print-directory gds strip
 	$(MAKE) --no-print-directory -j 2 mask-base mask-strip
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory metal-synth metal
+	$(MAKE) --no-print-directory fast-synth fast
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_TARGETS)
 
 base-signoff: gds
