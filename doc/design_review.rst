@@ -486,7 +486,7 @@ names no run has not run yet.
        bus regains its drive or takes one more register, which moves no
        port because the bus has a whole slot for 22 reads.
      - Placed timing of the trial at 10 ns at ss, listed by these path
-       groups. The port comparison of DR-34.
+       groups (run r22). The port comparison of DR-34 (run r23).
    * - DR-31
      - ``ahb_haddr[12]`` to ``u_ahb.ahb_hreadyout`` has 4.25 ns of cells and
        8 ps of wire in r21 (+0.073 ns). At 10 ns about 1.9 ns remain after
@@ -500,8 +500,9 @@ names no run has not run yet.
        the east edge and clocked near the mean arrival within the skew
        limit. A trial synthesis and placement of the slave at 10 ns comes
        before the floorplan is fixed.
-     - The trial's AHB port paths, then sign-off's AHB port budget on
-       ``quagga_lsc_fast``.
+     - The trial's AHB port paths (run r22), then sign-off's AHB port
+       budget on ``quagga_lsc_fast``, which r23 missed by 0.101 ns on a
+       write-data input.
    * - DR-32
      - Both flops of the reset synchronizer clear on ``core_rst_n``, so a
        second-stage copy in the input stage or output group 0, about
@@ -513,9 +514,9 @@ names no run has not run yet.
        copies' recovery has two cycles, since the first stage is still low
        at the first edge after release and a copy released late still
        rises on the second edge. Removal stays checked.
-     - The testbench assertion on the copies with every run of the locked
-       bench, sign-off's recovery and removal checks, and the reset runs
-       with the port comparison.
+     - The testbench assertion on the copies in the bench's resets run
+       (``make fast-reset-assertion``), sign-off's recovery and removal
+       checks, and the reset runs with the port comparison (run r23).
    * - DR-33
      - Release 1.3 uses 47.958% of the strip core, 2,587 um2 under 48%, and
        reached it by sizing down 1,224 and then 1,949 released cells on
@@ -528,7 +529,8 @@ names no run has not run yet.
        the fast copy sets ``CT_SLICES`` to 2, the requirement's planned
        depth, which frees about 1,536 scan flops.
      - The area report by kind against release 1.3, the utilization goal,
-       and the port comparison for the slice change.
+       and the port comparison for the slice change (runs r22 and r23:
+       48.093% with three slices, 47.269% with two).
    * - DR-34
      - One more pipeline stage in the multiply delays frame completion by
        a cycle. A frame that completes at the swap decision (cycle 1148
@@ -542,7 +544,8 @@ names no run has not run yet.
        copy and on the fast copy, both at 10 ns and 20 ns, and compares
        every output port in every cycle. The first difference fails it.
      - ``make fast-compare``, which also runs a fast copy with one added
-       pipeline stage and must fail on it.
+       pipeline stage on the pixel path and one with a stage added to the
+       reset synchronizer, and must fail on both (run r23).
    * - DR-35
      - The minimum core reset is 10 link cycles (200 ns), which the
        specification also gives as 16 core cycles, only 160 ns at
@@ -559,7 +562,7 @@ names no run has not run yet.
      - A functional SDC with ``core_clk`` at 10 ns sources the common
        constraints, and the fast design description gives 10 ns.
      - Sign-off's constraint checks and the bench runs on
-       ``quagga_lsc_fast``.
+       ``quagga_lsc_fast`` (run r23).
    * - DR-37
      - Release run r21 peaked at 46.6 of 47 GB with two sign-offs, so a
        seventh sign-off needs a fourth round.

@@ -597,6 +597,6 @@ Inside, the grade differs where 10 ns left a path short:
   with three slices the first routed layout used 48.09% of the core
   against the 48% target.
 
-The grade's netlist has 22,749 cells with 12,273 registers at synthesis
-(commit 4d6357c). With three slices it had 25,307 and 13,818, and release
-1.3's RTL synthesized at 10 ns has 25,403 and 13,752.
+The grade's netlist has 22,721 cells with 12,273 registers at synthesis
+(commit 7f6df44, run r23). With three slices it had 25,307 and 13,818, and
+release 1.3's RTL synthesized at 10 ns has 25,403 and 13,752.

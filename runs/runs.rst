@@ -233,3 +233,12 @@ that decided something has a record beside this table.
      - 2 tracks at placement
      - 0 on layout 14; 12 ``ct.1_b`` on layout 2
      - 47.259% (layout 15), 48.093% with three slices (layout 2)
+   * - r23 first recorded sign-off of the 100 MHz grade (layout 18 of r22), own checks, CI
+     - 7f6df44
+     - GDS; SIGNOFF FAIL on slack and DRC, 28 checks passed; every own check passed; CI 7 of 7 in 769 s (df00e1c)
+     - -0.101 (sign-off, ss; 13 ends on ``ahb_hwdata`` inputs)
+     - -0.631
+     - +0.046 (sign-off, ff)
+     - 0
+     - 54 ``ct.1_b`` markers
+     - 47.269%
