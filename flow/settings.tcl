@@ -87,6 +87,7 @@ set clock_ndr full               ;# double spacing on every level above the regi
 set hold_margin 0.1
 set eco_hold_margin 0.03
 set eco_start 11_fill
+set eco_setup_margin 0.0
 set final_start 12_eco
 set scan_enable_fanout 64
 
