@@ -106,15 +106,24 @@ fast_command_12_skew = SKEW_START=12_eco SKEW_STAGE=12_skew SPARE_CLOCKS=1 $(FAS
 $(FAST_BUILD)/12_skew.odb: $(FAST_STAMPS)/12_skew.sha256
 	$(fast_command_12_skew) > $(FAST_BUILD)/12_skew.log 2>&1 || (tail -20 $(FAST_BUILD)/12_skew.log; exit 1)
 
+# SECOND ECO
+# The second skew pass changes clocks after the ECO, and sign-off then
+# failed the AHB write-data inputs by 0.101 ns (run r23), so the ECO runs
+# once more on its result.
+fast_inputs_13_eco = $(FAST_BUILD)/12_skew.odb $(FAST_BUILD)/ahb_interface.txt flow/eco.tcl $(FAST_COMMON)
+fast_command_13_eco = ECO_START=12_skew ECO_STAGE=13_eco $(FAST_ENV) $(RUN_LAYOUT) flow/eco.tcl
+$(FAST_BUILD)/13_eco.odb: $(FAST_STAMPS)/13_eco.sha256
+	$(fast_command_13_eco) > $(FAST_BUILD)/13_eco.log 2>&1 || (tail -20 $(FAST_BUILD)/13_eco.log; exit 1)
+
 # ANTENNA DIODES
 # As in the strip revision, OpenROAD's antenna check, which sign-off uses,
 # finds nets into SRAM inputs that the router's check passed, and a diode
 # goes beside each such pin. The first sign-off of a 10 ns layout failed on
 # a gain SRAM's addr1[4] (side-area ratio 1287 against 400).
-fast_inputs_13_diodes = $(FAST_BUILD)/12_skew.odb eco/strip/diodes.tcl eco/strip/antenna_check.tcl $(FAST_COMMON)
-fast_command_13_diodes = DIODES_START=12_skew DIODES_STAGE=13_diodes $(FAST_ENV) $(RUN_LAYOUT) eco/strip/diodes.tcl
-$(FAST_BUILD)/13_diodes.odb: $(FAST_STAMPS)/13_diodes.sha256
-	$(fast_command_13_diodes) > $(FAST_BUILD)/13_diodes.log 2>&1 || (tail -20 $(FAST_BUILD)/13_diodes.log; exit 1)
+fast_inputs_14_diodes = $(FAST_BUILD)/13_eco.odb eco/strip/diodes.tcl eco/strip/antenna_check.tcl $(FAST_COMMON)
+fast_command_14_diodes = DIODES_START=13_eco DIODES_STAGE=14_diodes $(FAST_ENV) $(RUN_LAYOUT) eco/strip/diodes.tcl
+$(FAST_BUILD)/14_diodes.odb: $(FAST_STAMPS)/14_diodes.sha256
+	$(fast_command_14_diodes) > $(FAST_BUILD)/14_diodes.log 2>&1 || (tail -20 $(FAST_BUILD)/14_diodes.log; exit 1)
 
 $(FAST_BUILD)/5_place.def: $(FAST_BUILD)/5_place.odb ;
 
@@ -124,7 +133,7 @@ fast-clock: $(FAST_BUILD)/7_repair.odb
 fast-groute: $(FAST_BUILD)/8_groute.odb
 
 # FINAL VIEWS, GDS AND PICTURE
-fast_inputs_final = $(FAST_BUILD)/13_diodes.odb flow/write_final.tcl $(FAST_COMMON)
+fast_inputs_final = $(FAST_BUILD)/14_diodes.odb flow/write_final.tcl $(FAST_COMMON)
 fast_command_final = $(FAST_ENV) $(RUN_LAYOUT) flow/write_final.tcl
 
 $(FAST_FINAL)/$(TOP).def $(FAST_FINAL)/$(TOP).v &: $(FAST_STAMPS)/final.sha256

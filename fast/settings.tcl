@@ -28,7 +28,8 @@ set channel_port_flops u_output.g_group*.group_chan_en*
 
 # ECO
 set eco_start 11_skew
-set final_start 13_diodes
+set final_start 14_diodes
+set eco_setup_margin 0.10         ;# ns, sign-off read 0.09 ns below the layout tool on run r23
 set ahb_clock_step 0.23           ;# ns at ss that a clkbuf_4 adds before a few flops
 set ahb_clock_hold_ratio 0.4      ;# ff delay of that buffer over its ss delay
 set ahb_clock_past_latest 0.20    ;# ns at ss that an interface flop may come after the latest flop
