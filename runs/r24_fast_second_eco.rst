@@ -44,7 +44,13 @@ again the worst path, where the interface flops' clock buffers come in
 steps of about 0.23 ns and the last step did not fit the room of their
 launched paths.
 
-A full sign-off of layout 19 was started beside CI; its result is in the next section if it finished before this record was written.
+A full sign-off of layout 19 followed, with ``--record``
+(``runs/r24_signoff_fast.txt``): ``SIGNOFF OPEN quagga_lsc_fast (not
+signed off): 28 passed; open: drc, slack``. Both open checks stand in
+``signoff/pending``: setup at ss -0.059 ns (above), and 52 ``ct.1_b``
+markers at the same places as r23's 54. Hold at ff +0.046 ns,
+utilization 47.273%, IR 0.62%, power 106.9 mW and mutants 26 of 30 and
+17 of 20 (the same seven survivors) are as in r23.
 
 Every own check passed on layout 19: pins, floorplan (utilization 47.3%),
 chains (1,623 to 1,626), spares (every flop within 465.3 um of a

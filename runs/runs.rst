@@ -242,12 +242,12 @@ that decided something has a record beside this table.
      - 0
      - 54 ``ct.1_b`` markers
      - 47.269%
-   * - r24 second ECO on the 100 MHz grade (layout 19), sign-off's slack, antenna, electrical and clock checks, own checks, CI
+   * - r24 second ECO on the 100 MHz grade (layout 19), recorded sign-off, own checks, CI
      - 3df597e
-     - GDS; slack failed (setup), antenna, electrical and clocks passed; every own check passed; CI 7 of 7 in 891 s
+     - GDS; SIGNOFF OPEN, 28 checks passed, open slack and DRC; every own check passed; CI 7 of 7 in 891 s
      - -0.059 (sign-off, ss; 8 ends on the AHB decode), +0.019 (layout tool)
      - -0.245
-     - +0.043 (layout tool, ff)
+     - +0.046 (sign-off, ff)
      - 0
-     - not run in the partial sign-off
-     - 47.3% (own check)
+     - 52 ``ct.1_b`` markers
+     - 47.273%

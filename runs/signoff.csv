@@ -19,7 +19,7 @@ quagga_lsc_fast,bench_frame_input_cycles,1024
 quagga_lsc_fast,bench_pre_off_landing_last,1093
 quagga_lsc_fast,bench_slot_cycles,1152
 quagga_lsc_fast,bench_subframe_cycles,18432
-quagga_lsc_fast,cell_area_um2,530934
+quagga_lsc_fast,cell_area_um2,531201
 quagga_lsc_fast,core_area_um2,6.15838e+06
 quagga_lsc_fast,die_area_um2,6.30358e+06
 quagga_lsc_fast,excepted_endpoints,382
@@ -28,11 +28,11 @@ quagga_lsc_fast,hold_slack_ns,0.046176
 quagga_lsc_fast,max_delays_ns,70
 quagga_lsc_fast,multicycles,3
 quagga_lsc_fast,period_ns,10
-quagga_lsc_fast,power_mw,106.846
-quagga_lsc_fast,setup_slack_ns,-0.101424
+quagga_lsc_fast,power_mw,106.869
+quagga_lsc_fast,setup_slack_ns,-0.058907
 quagga_lsc_fast,synth_cells,22712
 quagga_lsc_fast,timed_endpoints,56784
-quagga_lsc_fast,wire_length_um,3.73291e+06
+quagga_lsc_fast,wire_length_um,3.73308e+06
 quagga_lsc_mask,bench_frame_input_cycles,1024
 quagga_lsc_mask,bench_slot_cycles,1152
 quagga_lsc_mask,bench_subframe_cycles,18432
