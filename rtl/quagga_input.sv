@@ -60,6 +60,8 @@ module quagga_input
   // LINK PORT
   logic        input_enable_link;
   logic        link_reset;
+  logic        link_idle_reset;
+  logic        core_idle_reset;
   logic        in_valid;
   logic [47:0] in_data;
   logic        in_sof;
@@ -72,7 +74,13 @@ module quagga_input
     .q   (input_enable_link)
   );
 
+  // A reset in the link domain clears pix_ready on its first edge, and the
+  // logic behind the port only from the edge after pix_ready is low, so every
+  // pixel that the port takes enters the FIFO and none is taken into logic
+  // held in reset.
   assign link_reset = link_sreset || link_core_sreset;
+  assign link_idle_reset = link_reset && !pix_ready;
+  assign core_idle_reset = link_core_sreset && !pix_ready;
 
   always_ff @(posedge link_clk) begin
     in_data <= pix_data;
@@ -80,18 +88,16 @@ module quagga_input
     in_sol <= pix_sol;
   end
 
+  // pix_ready is low while either reset holds, so the input register empties
+  // without a reset of its own.
   always_ff @(posedge link_clk) begin
-    if (link_reset) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= pix_valid && pix_ready;
-    end
+    in_valid <= pix_valid && pix_ready;
   end
 
   // The first entry written after a reset carries the restart mark, so the
   // core drops its frame in progress in order with the earlier pixels.
   always_ff @(posedge link_clk) begin
-    if (link_reset) begin
+    if (link_idle_reset) begin
       restart_mark <= 1'b1;
     end else if (in_valid) begin
       restart_mark <= 1'b0;
@@ -109,7 +115,7 @@ module quagga_input
   logic [POINTER_BITS-1:0] read_pointer_link;
   logic [POINTER_BITS-1:0] fifo_level;
 
-  assign write_enable = in_valid && !link_reset;
+  assign write_enable = in_valid && !core_idle_reset;
 
   always_ff @(posedge link_clk) begin
     if (write_enable) begin
@@ -120,7 +126,7 @@ module quagga_input
   assign write_count = write_pointer + POINTER_BITS'(write_enable);
 
   always_ff @(posedge link_clk) begin
-    if (link_core_sreset) begin
+    if (core_idle_reset) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
@@ -136,7 +142,7 @@ module quagga_input
   );
 
   always_ff @(posedge link_clk) begin
-    if (link_core_sreset) begin
+    if (core_idle_reset) begin
       read_pointer_link <= '0;
     end else begin
       read_pointer_link <= from_gray(read_gray_link);
