@@ -17,7 +17,7 @@ port                         dir   clock      edge   function
 ============================ ===== ========== ====== ================================================
 ``core_clk``                 in    -          east   core and AHB clock (HCLK), 80 MHz (100 in the fast grade)
 ``core_rst_n``               in    async      east   core reset, active low (HRESETn)
-``link_clk``                 in    -          west   pixel link clock, 50 MHz
+``link_clk``                 in    -          west   pixel link clock, at most 50 MHz
 ``link_rst_n``               in    async      west   link reset, active low
 ``pix_data[47:0]``           in    link_clk   west   pixel: red 47:32, green 31:16, blue 15:0
 ``pix_valid``                in    link_clk   west   pixel valid
@@ -56,7 +56,7 @@ Transfers
 The slave samples an address phase on a rising edge at which ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY,
 and cycles without ``ahb_hsel``, get a zero-wait OKAY. ``ahb_hreadyout`` is high
-during reset and whenever no data phase is pending.
+and ``ahb_hresp`` low during reset and whenever no data phase is pending.
 
 Only word transfers are supported: ``ahb_hsize`` must be 2 and
 ``ahb_haddr[1:0]`` must be 0. Any other size or alignment, and any address
@@ -74,8 +74,9 @@ read of a channel mask register           4
 read of a table or gain entry             6
 read whose address phase is the data      one more than above
 phase of a write
-transfer sampled while the core is still  one or more, until the core has left
-in reset (first cycles after release)     reset, then as above
+transfer sampled while the core is still  two more when sampled on the first
+in reset (first cycles after release)     edge after the release, one more on the
+                                          second, then as above
 ERROR                                     1 (two-cycle response)
 ========================================= ===========================================
 
@@ -94,7 +95,8 @@ address                 name         type contents
 0x0000                  CTRL         rw   bit 0 INPUT_EN, reset 0; bit 1 PRE_OFF,
                                           reset 0 (release 1.3 only)
 0x0004                  STATUS       ro   bit 0 FRONT_VALID, bit 1 FRAME_WAITING,
-                                          bit 2 FRONT_BANK, bits 13:8 SUBFRAME
+                                          bit 2 FRONT_BANK (reset 0), bits 13:8
+                                          SUBFRAME
 0x0008                  FRAME_COUNT  ro   bits 15:0 frames swapped in since core reset,
                                           wrapping
 0x000C                  DROP_COUNT   ro   bits 15:0 frames dropped since core reset,
@@ -125,8 +127,14 @@ Every other address is unmapped.
   intended, because a write of all ones to CTRL, which the older revisions
   take as INPUT_EN set, switches precharge off in release 1.3.
 * FRONT_VALID is set by the first swap after core reset. FRAME_WAITING is high
-  while a complete frame waits in the back bank. FRONT_BANK is the bank that is
-  shown. SUBFRAME is the subframe counter s.
+  while a complete frame waits in the back bank. SUBFRAME is the subframe
+  counter s.
+* A read of STATUS, FRAME_COUNT or DROP_COUNT returns the values of the first
+  cycle of its data phase (the second for a read directly after a write).
+  FRONT_VALID, FRONT_BANK and FRAME_COUNT change, and FRAME_WAITING clears, at
+  the end of cycle 1148 of row 14's slot when a frame is swapped in, a slot
+  before the ports show it. SUBFRAME changes at cycle 1148 of row 15's slot,
+  four cycles before the ports begin the next subframe.
 * CHAN_MASK\ i bit j set holds ``chan_en[16i + j]`` low for whole row slots.
   A write takes effect from the next slot if its data phase ends on the edge
   that begins cycle 1148 of a slot or earlier, and from the slot after that if

@@ -89,7 +89,8 @@ The channel and row outputs run whether or not a frame has been received: the
 row scan, ``row_dis`` and ``chan_pre`` follow the counters from the end of core
 reset, and ``chan_en`` stays low until the first swap. The first cycle of row
 0's slot comes six ``core_clk`` cycles after the release of ``core_rst_n``: two
-for the reset synchronizer and four for the output pipeline.
+for the reset synchronizer and four for the output pipeline. Every output is low
+until then.
 
 Channel mask
 ~~~~~~~~~~~~
@@ -178,7 +179,9 @@ the word is column 32 * half + i.
 
 The input writes only the back bank and the display reads only the front bank.
 A frame is complete when the last plane word of its last pixel has been
-written. The swap decision is taken at cycle 1148 of the slot of row 14, which
+written. FRAME_WAITING is then set, one ``link_clk`` cycle plus 28 to 29
+``core_clk`` cycles after its last pixel is taken, unless the input is held by a
+waiting frame. The swap decision is taken at cycle 1148 of the slot of row 14, which
 is cycle 0 of the slot of row 15 for the scheduler's counter, since that counter
 runs four cycles ahead of the ports. When a complete frame waits in the back
 bank then, the banks exchange roles and the frame is shown from subframe s + 1
@@ -188,7 +191,10 @@ which releases ``chan_en``.
 Once the last pixel of a frame has left the clock-crossing FIFO, the input
 stage takes nothing more from the FIFO until that frame has been swapped in, so
 a following frame never overwrites a frame that waits for the swap. Pixels then
-wait in the FIFO, and ``pix_ready`` falls when it fills.
+wait in the FIFO, and ``pix_ready`` falls when it fills. The input stage takes
+the next pixel from the FIFO two ``core_clk`` cycles after the swap decision,
+and ``pix_ready`` can rise again at the fourth or fifth rising ``link_clk`` edge
+after that.
 
 Prefetch
 ~~~~~~~~
@@ -216,18 +222,20 @@ Pixels
 ~~~~~~
 
 A pixel is transferred on a rising edge of ``link_clk`` at which ``pix_valid``
-and ``pix_ready`` are both high. ``pix_sof`` marks the first pixel of a frame and
+and ``pix_ready`` are both high. The source may change or withdraw a pixel that
+has not been taken. ``pix_sof`` marks the first pixel of a frame and
 ``pix_sol`` the first pixel of each line. Pixels arrive in raster order, 64 to a
 line, 16 lines to a frame.
 
 The core keeps a frame position. A pixel with ``pix_sof`` starts a new frame at
 row 0, column 0, and drops a frame in progress. Every other pixel takes the next
-position, and must carry ``pix_sol`` exactly when it is the first of a line. A
-frame with a missing or misplaced ``pix_sol``, or one cut short by
+position, and must carry ``pix_sol`` exactly when it is the first of a line.
+The ``pix_sol`` of a pixel with ``pix_sof`` is ignored. A frame with a missing or misplaced ``pix_sol``, or one cut short by
 ``pix_sof``, is dropped: it is counted in DROP_COUNT, is never swapped in, and
 pixels up to the next ``pix_sof`` are discarded. Pixels before the first
 ``pix_sof`` after a reset are discarded and not counted. A frame is received
-when its 1,024th pixel has been taken.
+when its 1,024th pixel has been taken. Pixels after the 1,024th, up to the next
+``pix_sof``, are discarded and not counted.
 
 Gain and low-gray table
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,9 +258,14 @@ Shared resources
   the AHB write lands in the SRAM, the pixel path gets the new value.
 * A table entry that the pixel path reads in the cycle in which an AHB write
   changes it gives the old value; from the next cycle on, the new one.
+* A pixel leaves the FIFO one ``link_clk`` cycle plus two to three ``core_clk``
+  cycles after it is taken, or after the swap while a frame waits. It reads its
+  gain one ``core_clk`` cycle later and its table entry six cycles later.
 * Which pixels of a frame in flight see a gain or table update therefore depends
-  on the timing of the FIFO. Firmware that needs a clean frame changes gains and
-  tables while INPUT_EN is low or between frames.
+  on the timing of the FIFO. A frame is sure to be clean when gains and tables
+  are changed after the last frame is complete (FRAME_WAITING set) and before
+  the next frame's first pixel is taken, or while INPUT_EN is low and every
+  pixel taken before it fell has been processed.
 
 Clock-crossing FIFO and pix_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +281,9 @@ the one still in the input register. With the write count w (including a write
 at this edge) and the synchronized read count r, the flop loads
 ``INPUT_EN and (w - r) <= 14``. ``pix_ready`` is also low while INPUT_EN (seen
 through a two-flop synchronizer) is low, during either reset, and while core
-reset propagates into the link domain.
+reset propagates into the link domain. ``pix_ready`` follows a change of
+INPUT_EN at the third or fourth rising ``link_clk`` edge after CTRL loads, one
+``core_clk`` edge after the write's data phase ends.
 
 Throughput
 ~~~~~~~~~~
@@ -307,7 +322,7 @@ Resets
 ~~~~~~
 
 Both resets are active low and asynchronous at the port. Both clocks must run
-while a reset is asserted.
+while a reset is asserted. Outside a reset ``link_clk`` may stop between pixels.
 
 ``core_rst_n`` is the fabric's HRESETn, released just after a rising
 ``core_clk`` edge. It clears the AHB slave's interface flops directly, so that a
@@ -316,14 +331,16 @@ through a two-flop reset synchronizer (asynchronous assertion). The slave holds
 a transfer that arrives while the rest of the core is still in reset with wait
 states until it has left reset. In the link domain, core reset is taken through
 a two-flop synchronizer and acts as a synchronous reset, so ``pix_ready`` falls
-on a ``link_clk`` edge and never asynchronously into a running receiver; the
-link side of the FIFO is cleared on that same edge, and its pointers are idle
-before the core side leaves reset.
+on a ``link_clk`` edge and never asynchronously into a running receiver. The
+link side of the FIFO is cleared from the next edge, once ``pix_ready`` is low,
+and its pointers are idle before the core side leaves reset.
 
 ``link_rst_n`` is the link's reset, shared with the receiver. It is taken into
 the link domain through a two-flop synchronizer and acts as a synchronous reset
-of the pixel port and the input register. It never resets the FIFO pointers,
-so the core side sees no pointer jump. After it ends, the first pixel written
+of the pixel port. The input register and the restart mark follow from the
+next edge, once ``pix_ready`` is low, so no pixel is taken into logic held in
+reset. It never resets the FIFO pointers, so the core side sees no pointer
+jump. After it ends, the first pixel written
 into the FIFO carries the restart mark, and the core drops the frame in progress
 when it reads that mark, in order with the pixels before it.
 
@@ -337,10 +354,9 @@ reset                   effect
                         front-valid cleared. ``pix_ready`` falls within three ``link_clk``
                         cycles. After release, the slot, row and subframe counters start
                         from slot 0 of row 0, subframe 0. Gain SRAM contents are kept.
-``link_rst_n`` alone    ``pix_ready`` falls within three ``link_clk`` cycles. Pixels taken
-                        in those cycles, before the synchronizer has seen the reset, still
-                        enter the FIFO; later ones are discarded. The frame in progress when
-                        the reset takes effect is dropped. A frame whose last pixel entered
+``link_rst_n`` alone    ``pix_ready`` falls within three ``link_clk`` cycles, and every
+                        pixel taken before it falls enters the FIFO. The frame in progress
+                        when the reset takes effect is dropped. A frame whose last pixel entered
                         the FIFO before then is kept and swapped in as usual. The display
                         runs on from the front bank.
 both                    As core reset.
@@ -349,9 +365,9 @@ both                    As core reset.
 Minimum reset lengths:
 
 * ``core_rst_n`` low for at least 10 ``link_clk`` cycles (200 ns, 16
-  ``core_clk`` cycles): three link cycles for the synchronizer and the
-  synchronous clear of the link side, two for the Gray pointers to settle in the
-  core's synchronizer, with margin.
+  ``core_clk`` cycles): four link cycles for the synchronizer, ``pix_ready`` and
+  the synchronous clear of the link side, two for the Gray pointers to settle in
+  the core's synchronizer, with margin.
 * ``link_rst_n`` low for at least 4 ``link_clk`` cycles (80 ns), so that its
   two-flop synchronizer sees it.
 
