@@ -226,27 +226,22 @@ check-scan: $(FINAL)/$(TOP).v
 	grep -q "chains do not shift" $(BUILD)/scan/cut.log
 
 # SIGN-OFF
-# Builds release 1.0's two revisions, the two mask revisions of release 1.1,
-# the spare revision of release 1.2, the metal-only revision of release 1.3
-# and the 100 MHz grade of release 1.4 up to their GDS, then runs the seven
-# sign-offs and the project's own checks, two at a time, since one sign-off
-# takes up to 15 GB. Every step runs, and the target fails if any of them
-# failed. The sign-off command stays off the line of the recursive make, so
-# that make -n does not start it. SIGNOFF_FLAGS=--record writes the runs'
-# figures to runs/signoff.csv.
+# Rebuilds release 1.3's final database in a tree of the release commit,
+# applies the link reset mend to it as a metal-only change, and runs the
+# sign-off of the block that goes into the chip with the project's own checks.
+# The revisions of releases 1.0 to 1.3 are signed off at the release commit,
+# and the 100 MHz grade with make fast-signoff. Every step runs, and the
+# target fails if any of them failed. The sign-off command stays off the line
+# of the recursive make, so that make -n does not start it.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 SIGNOFF_JOBS = -j $(SIGNOFF_CORES)
-SIGNOFF_TARGETS := fast-signoff metal-signoff spare-signoff mask-strip-signoff mask-base-signoff base-signoff strip-signoff \
-	mask-four-state
+SIGNOFF_TARGETS := link-signoff
 
 signoff:
-	$(MAKE) --no-print-directory gds strip
-	$(MAKE) --no-print-directory -j 2 mask-base mask-strip
-	$(MAKE) --no-print-directory spare
-	$(MAKE) --no-print-directory metal-synth metal
-	$(MAKE) --no-print-directory fast-synth fast
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory link-synth link
+	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS)
 
 base-signoff: gds
 	@failed=0; \
@@ -266,6 +261,7 @@ include eco/strip/strip.mk
 include eco/mask/mask.mk
 include eco/spare/spare.mk
 include eco/metal/metal.mk
+include eco/link/link.mk
 include flow/views.mk
 include reports.mk
 include fast/fast.mk

@@ -21,7 +21,7 @@ check:
 	test $$failed -eq 0
 
 # The checks of the RTL and bench of release 1.0, of release 1.1's copy, of
-# the 1.3 copy and of the fast copy are independent, and run side by side to
+# the delivered copy and of the fast copy are independent, and run side by side to
 # keep CI short.
 check-functions:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target check-function check-mask-function check-metal-function \
@@ -39,8 +39,8 @@ check-mask-function: mask-source
 check-spare-lock:
 	signoff run signoff/$(TOP)_strip_spare.toml --only lock --out build/signoff-spare-lock
 
-# The metal-only revision's RTL and bench are the 1.3 copy's.
-check-metal-function: metal-source
+# The block that goes into the chip takes the delivered copy's RTL and bench.
+check-metal-function: link-source
 	signoff run signoff/$(TOP)_strip_metal.toml --only lock,design,bench --out build/signoff-metal-function
 
 # The 100 MHz grade's RTL and bench are the fast copy's, with its own lock.

@@ -5,7 +5,7 @@
 FAST_CASES = $(FAST_BUILD)/cases
 FAST_CONFIG := signoff/$(TOP)_fast.toml
 FAST_CLUSTERS := fast/clusters.txt
-FAST_DROP_IN_DEF := $(METAL_FINAL)/$(TOP).def
+FAST_DROP_IN_DEF := $(LINK_FINAL)/$(TOP).def
 FAST_CHECK_ENV = BLOCK_SETTINGS=fast/settings.tcl FLOW_BUILD=$(FAST_BUILD) FINAL_DEF=$(FAST_FINAL)/$(TOP).def
 FAST_CHECK_TARGETS := fast-compare fast-reset-assertion fast-pins fast-floorplan fast-chains fast-report \
 	fast-skew fast-clock-slew fast-scan fast-four-state

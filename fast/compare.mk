@@ -1,5 +1,5 @@
 # PORT COMPARISON
-# Every run of the 1.3 copy's bench runs on the 1.3 copy and on the fast copy
+# Every run of the delivered copy's bench runs on the delivered copy and on the fast copy
 # with core_clk at 10 ns, and each run's output ports must be equal in every
 # cycle of both clocks. The swap-edge bench is compared in the same way. Its
 # frames are written from five cycles before the swap decision to four after
@@ -13,11 +13,11 @@
 # and fails the swap-edge run.
 FAST_COMPARE := $(FAST_BUILD)/compare
 FAST_PERIOD_NS := 10.0
-FAST_TIMESCALE = $(shell python3 fast/bench_runs.py timescale $(METAL_SRC))
+FAST_TIMESCALE = $(shell python3 fast/bench_runs.py timescale $(LINK_SRC))
 FAST_COMPARE_SCRIPTS := fast/port_compare.py fast/bench_runs.py fast/port_trace.sv fast/swap_edge_tb.sv
-PORT_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_PORT_COMPARE)' --reference $(METAL_SRC) \
+PORT_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_PORT_COMPARE)' --reference $(LINK_SRC) \
 	--period-ns $(FAST_PERIOD_NS) --jobs 4
-SWAP_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_SWAP_COMPARE)' --reference $(METAL_SRC) \
+SWAP_COMPARE = python3 fast/port_compare.py --simulator '$(RUN_SWAP_COMPARE)' --reference $(LINK_SRC) \
 	--period-ns $(FAST_PERIOD_NS) --jobs 2 --bench fast/swap_edge_tb.sv --run '+seed=1'
 FAST_STAGE_SRC := $(FAST_COMPARE)/reset_stage/src
 FAST_PIXEL_SRC := $(FAST_COMPARE)/pixel_stage/src

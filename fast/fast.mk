@@ -1,7 +1,7 @@
 # 100 MHZ GRADE
 # Release 1.4 implements release 1.3's function again at 100 MHz in the
 # strip outline, with base layers of its own. Its patch is applied to a copy
-# of release 1.3's patched copy in a folder of its own and synthesised there.
+# of the delivered copy in a folder of its own and synthesised there.
 FAST_BUILD ?= build/fast
 FAST_SRC := $(FAST_BUILD)/src
 FAST_SYNTH_DIR := $(FAST_BUILD)/synth
@@ -17,17 +17,17 @@ fast-source: $(FAST_SRC)/design.json
 fast-synth: $(FAST_NETLIST)
 
 # PATCHED COPY
-# The copy of release 1.3's copy names its files from the project's root,
+# The copy of the delivered copy names its files from the project's root,
 # so they are named from the copy's root for the patch and renamed after it.
-$(FAST_SRC)/design.json: $(METAL_SRC)/design.json $(FAST_PATCH) eco/mask/relocate.py
+$(FAST_SRC)/design.json: $(LINK_SRC)/design.json $(FAST_PATCH) eco/mask/relocate.py
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
-	cp -r $(METAL_SRC)/. $(FAST_SRC)/
-	sed -i 's#"$(METAL_SRC)/#"#' $(FAST_SRC)/design.json
+	cp -r $(LINK_SRC)/. $(FAST_SRC)/
+	sed -i 's#"$(LINK_SRC)/#"#' $(FAST_SRC)/design.json
 	cd $(FAST_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(FAST_PATCH)
 	python3 eco/mask/relocate.py $(FAST_SRC)
 
 # SYNTHESIS
-inputs_fast_synth = $(FAST_SRC)/design.json $(MASK_SOURCES) $(MASK_PATCH) $(METAL_PATCH) $(FAST_PATCH) $(FAST_SDC) $(FAST_SYNTH_SDC) \
+inputs_fast_synth = $(FAST_SRC)/design.json $(MASK_SOURCES) $(MASK_PATCH) $(METAL_PATCH) $(LINK_PATCH) $(FAST_PATCH) $(FAST_SDC) $(FAST_SYNTH_SDC) \
 	$(SRAM_VIEWS) flow/settings.tcl tools/synth.tcl
 command_fast_synth = FUNC_SDC=$(FAST_SYNTH_SDC) SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' $(RUN_SYNTHESIS)
 

@@ -10,9 +10,10 @@ library_corner_tt := tt_025C_1v80
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .v .lef .pins $(HANDOFF_CORNERS:%=_%.spef) \
 	$(HANDOFF_MODES:%=_%.sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(library_corner_$(corner)).lib))
 
-.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip handoff-spare handoff-metal
+.PHONY: handoff handoff-base handoff-strip handoff-mask_base handoff-mask_strip handoff-spare handoff-metal handoff-link
 
-HANDOFF_REVISIONS := base strip mask_base mask_strip spare metal
+# The older revisions are handed off at their release commits.
+HANDOFF_REVISIONS := link
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -50,11 +51,17 @@ sram_views_metal = $(foreach sram,$(SRAMS),$(METAL_BUILD)/views/$(sram).lib $(ME
 session_metal = FLOW_BUILD=$(METAL_BUILD) DIE_BOTTOM=$(STRIP_DIE_BOTTOM) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 common_metal = flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $(sram_views_metal)
 
+# The link reset mend changes wires of release 1.3 alone.
+final_link = $(LINK_BUILD)/final
+sram_views_link = $(foreach sram,$(SRAMS),$(LINK_BUILD)/views/$(sram).lib $(LINK_BUILD)/views/$(sram).lef)
+session_link = FLOW_BUILD=$(LINK_BUILD) DIE_BOTTOM=$(STRIP_DIE_BOTTOM) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+common_link = flow/setup.tcl flow/settings.tcl $(SDC) $(LAYOUT_HOOKS) $(sram_views_link)
+
 # The final stage writes the SPEFs with the DEF, and the strip revision's
 # database too.
 $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef: $(FINAL)/$(TOP).def ;
 $(STRIP_FINAL)/$(TOP).odb $(STRIP_FINAL)/$(TOP)_ss.spef $(STRIP_FINAL)/$(TOP)_ff.spef: $(STRIP_FINAL)/$(TOP).def ;
-$(foreach folder,$(MASK_BUILD)/base $(MASK_BUILD)/strip $(SPARE_BUILD) $(METAL_BUILD),$(folder)/final/$(TOP).odb $(folder)/final/$(TOP)_ss.spef \
+$(foreach folder,$(MASK_BUILD)/base $(MASK_BUILD)/strip $(SPARE_BUILD) $(METAL_BUILD) $(LINK_BUILD),$(folder)/final/$(TOP).odb $(folder)/final/$(TOP)_ss.spef \
 	$(folder)/final/$(TOP)_ff.spef): %: $$(dir %)$(TOP).def ;
 
 # COPIES

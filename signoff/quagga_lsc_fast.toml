@@ -21,7 +21,7 @@ max = 48.0
 # The grade takes the place of quagga_lsc_strip_metal in the chip, so its
 # ports, pin shapes, pin order and outline are those of that layout.
 [frozen]
-start = "build/metal/final/quagga_lsc.def"
+start = "build/link/final/quagga_lsc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]

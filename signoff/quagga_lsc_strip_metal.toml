@@ -1,11 +1,11 @@
 include = "signoff/quagga_lsc_strip_metal.limits.toml"
-design = "build/metal/src/design.json"
+design = "build/link/src/design.json"
 
 [vars]
-layout = "build/metal/final/quagga_lsc"
+layout = "build/link/final/quagga_lsc"
 
 [files]
-synth = "build/metal/synth/quagga_lsc.v"
+synth = "build/link/synth/quagga_lsc.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -18,16 +18,13 @@ figure = "utilisation_pct"
 max = 48.0
 
 # FROZEN RELEASE
-# The precharge switch is a metal-only change on the final layout of the
-# strip revision with spare cells. Every cell, fill and tap keeps its master
-# and place, and the clock tree keeps its cells, places and sinks: the spare
-# flops on the two gates whose enables the change drives were sinks of their
-# gates' outputs from release 1.2 on, and become timed without a change of
-# the tree. The check takes no exception, and refuses one that matches no
-# change (runs/r20_metal_eco.rst). Equivalence with the 1.3 netlist judges
-# the function.
+# The link reset mend is a metal-only change on release 1.3's final layout,
+# which was itself one on the strip revision with spare cells. Every cell,
+# fill and tap keeps its master and place, and the clock tree keeps its
+# cells, places and sinks. The check takes no exception. Equivalence with the
+# netlist of the delivered copy judges the function.
 [frozen]
-start = "build/spare/final/quagga_lsc.def"
+start = "build/release/build/metal/final/quagga_lsc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 [[mode]]
