@@ -41,6 +41,8 @@ RELEASE_COMMIT := 49f357e
 RELEASE_TREE := build/release
 RELEASE_FINAL := $(RELEASE_TREE)/build/metal/final
 RELEASE_DEF_MD5 := eco/link/release_def.md5
+# The release run's thread count, at which the layouts repeat exactly.
+RELEASE_THREADS := 8
 
 $(RELEASE_TREE)/commit: FORCE
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE_COMMIT)" ]; then \
@@ -50,7 +52,7 @@ $(RELEASE_TREE)/commit: FORCE
 	fi
 
 $(RELEASE_FINAL)/$(TOP).odb $(RELEASE_FINAL)/$(TOP).def &: $(RELEASE_TREE)/commit FORCE
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_TREE) THREADS=$(THREADS) \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_TREE) THREADS=$(RELEASE_THREADS) \
 	    build/metal/final/$(TOP).def build/metal/final/$(TOP).gds > $(RELEASE_TREE)/make.log 2>&1 || (tail -20 $(RELEASE_TREE)/make.log; exit 1)
 
 $(LINK_BUILD)/start.ok: $(RELEASE_FINAL)/$(TOP).def $(RELEASE_DEF_MD5) $(SPARE_MANIFEST) eco/spare/manifest.py
