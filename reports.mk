@@ -12,10 +12,9 @@ PATH_CORNERS := ss ff
 TREE_CORNERS := ss tt ff
 
 # Revisions by their hand-off names. A revision whose inputs are missing
-# fails both targets, and REPORT_REVISIONS can leave it out, for example
-# REPORT_REVISIONS="base strip mask_base mask_strip" before the spare layout
-# exists.
-REPORT_REVISIONS ?= base strip mask_base mask_strip spare metal
+# fails both targets. The older revisions are reported at their release
+# commits, and REPORT_REVISIONS can name them where their layouts exist.
+REPORT_REVISIONS ?= link
 
 signoff_base = $(SIGNOFF_OUT)/$(TOP)
 signoff_strip = $(SIGNOFF_OUT)/$(TOP)_strip
@@ -23,12 +22,14 @@ signoff_mask_base = $(SIGNOFF_OUT)/$(TOP)_mask
 signoff_mask_strip = $(SIGNOFF_OUT)/$(TOP)_strip_mask
 signoff_spare = $(SIGNOFF_OUT)/$(TOP)_strip_spare
 signoff_metal = $(SIGNOFF_OUT)/$(TOP)_strip_metal
+signoff_link = $(SIGNOFF_OUT)/$(TOP)_strip_metal
 build_base = $(BUILD)
 build_strip = $(STRIP_BUILD)
 build_mask_base = $(MASK_base_BUILD)
 build_mask_strip = $(MASK_strip_BUILD)
 build_spare = $(SPARE_BUILD)
 build_metal = $(METAL_BUILD)
+build_link = $(LINK_BUILD)
 
 PATH_RUNS := $(foreach revision,$(REPORT_REVISIONS),$(foreach mode,func shift,$(PATH_CORNERS:%=$(revision)_$(mode)_%)))
 TREE_RUNS := $(foreach revision,$(REPORT_REVISIONS),$(TREE_CORNERS:%=$(revision)_%))
@@ -91,7 +92,7 @@ report-clock-tree:
 # the mode and corner (mode_corner, or corner for the tree). A session that
 # fails leaves no report behind, since make deletes it on the error.
 report_word = $(word $(1),$(subst _, ,$(2)))
-report_env = FLOW_BUILD=$(build_$(1)) FINAL_DEF=$(final_$(1))/$(TOP).def $(if $(filter spare metal,$(1)),SPARE_CLOCKS=1)
+report_env = FLOW_BUILD=$(build_$(1)) FINAL_DEF=$(final_$(1))/$(TOP).def $(if $(filter spare metal link,$(1)),SPARE_CLOCKS=1)
 
 define report_sessions
 $$(REPORTS)/paths_$(1)_%.txt: FORCE

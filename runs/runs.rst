@@ -251,3 +251,12 @@ that decided something has a record beside this table.
      - 0
      - 52 ``ct.1_b`` markers
      - 47.273%
+   * - r25 link reset mend, metal-only on release 1.3, recorded sign-off, release bars, own checks, CI
+     - d48fa31
+     - GDS; SIGNOFF PASS, 30 checks passed; every own check passed; CI 7 of 7 in 510 s (372166e)
+     - +0.073 (sign-off, ss), +0.054 (layout tool)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0
+     - 47.958%, 0 cells changed, 11 nets rerouted

@@ -93,11 +93,11 @@ quagga_lsc_strip_metal,exceptions,12
 quagga_lsc_strip_metal,hold_slack_ns,0.019116
 quagga_lsc_strip_metal,max_delays_ns,72.5
 quagga_lsc_strip_metal,period_ns,12.5
-quagga_lsc_strip_metal,power_mw,88.3879
-quagga_lsc_strip_metal,setup_slack_ns,0.072736
-quagga_lsc_strip_metal,synth_cells,25663
+quagga_lsc_strip_metal,power_mw,88.388
+quagga_lsc_strip_metal,setup_slack_ns,0.072751
+quagga_lsc_strip_metal,synth_cells,25141
 quagga_lsc_strip_metal,timed_endpoints,64212
-quagga_lsc_strip_metal,wire_length_um,4.14765e+06
+quagga_lsc_strip_metal,wire_length_um,4.14801e+06
 quagga_lsc_strip_spare,bench_frame_input_cycles,1024
 quagga_lsc_strip_spare,bench_slot_cycles,1152
 quagga_lsc_strip_spare,bench_subframe_cycles,18432
