@@ -396,6 +396,32 @@ Chip integration sees these differences:
   the chip's reset must meet the AHB input budget at the pin as before.
 - The spare clusters are placed before the clock tree, with release 1.2's
   contents, at places chosen for this layout (``fast/clusters.txt``).
+- The grade's layouts so far were built before the link reset mend of
+  release 1.5. Its RTL copy carries the mend.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the pixel port's handling of a link reset (Quagga-LSC
+specification, Resets). ``pix_ready`` still falls within three ``link_clk``
+cycles of ``link_rst_n`` falling, and every pixel taken before it falls now
+enters the FIFO, so a frame completed by such a pixel is shown. The block
+delivered is ``quagga_lsc_strip_metal`` again, now a metal-only change of
+release 1.3's layout built from four more spare cells of the input-stage
+cluster. The build rebuilds release 1.3's layout from its release commit
+and compares it with that release's DEF and base-layer manifest before the
+change starts.
+
+Chip integration sees these differences against release 1.3:
+
+- The base layers, ports, pins, pin order, outline, supply grid and clock
+  tree are those of release 1.3, and the rules above on the base layers
+  hold.
+- Nine nets inside the block are routed again, and sign-off counts 11
+  rerouted nets in all. The timing views of this revision must be used
+  with its own layout.
+- A receiver that kept ``pix_valid`` high into a link reset loses no
+  pixel that the port took. Firmware and the receiver need no change.
 
 Views
 -----
