@@ -51,7 +51,7 @@ $(RELEASE_TREE)/commit: FORCE
 	    echo $(RELEASE_COMMIT) > $@; \
 	fi
 
-$(RELEASE_FINAL)/$(TOP).odb $(RELEASE_FINAL)/$(TOP).def &: $(RELEASE_TREE)/commit FORCE
+$(RELEASE_FINAL)/$(TOP).odb $(RELEASE_FINAL)/$(TOP).def $(RELEASE_TREE)/build/metal/scan_chains.txt &: $(RELEASE_TREE)/commit FORCE
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_TREE) THREADS=$(RELEASE_THREADS) \
 	    build/metal/final/$(TOP).def build/metal/final/$(TOP).gds > $(RELEASE_TREE)/make.log 2>&1 || (tail -20 $(RELEASE_TREE)/make.log; exit 1)
 
