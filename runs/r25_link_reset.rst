@@ -145,6 +145,16 @@ mutants caught, all and control           29/30, 17/20  29/30, 17/20
 bench runs                                5             6
 ========================================= ============= =============
 
+Under the release bars, in a run of its own after the recorded one, the
+same layout gave::
+
+    PASS  frozen       6 of 6 items passed, 223 s
+    PASS  drc          3 of 3 items passed, 1556 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS quagga_lsc_strip_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+(``runs/r25_signoff_link_release.txt``).
+
 Own checks
 ----------
 
