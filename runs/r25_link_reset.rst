@@ -175,6 +175,13 @@ layout):
     scan: every chain shifts
     XSTATE PASS: control outputs known for three subframes after reset, a frame shown from the first swap
 
+A further check, ``make link-bench-case``, was added after r25 and run on
+the same build: the ``linkedge`` run gives ``BENCH PASS`` on the delivered
+copy and, on a copy whose input stage is put back to clearing on the same
+edge as ``pix_ready`` (``tests/cases/link_reset_unmended.sed``)::
+
+    BENCH FAIL linkedge_waiting at core cycle 21330: frame ending at link edge 2 of the reset: FRAME_WAITING low before the next frame was sent
+
 Each check also failed on its bad input. The list check's case leaves out
 the row of ``spare_03_nand0/Y`` (``tests/cases/link_row_left_out.sed``).
 The four-state check failed once in r25a, because the bench patch was not

@@ -4,10 +4,35 @@
 # from it, and fails if the check fails on the first or passes on the second.
 LINK_CASES = $(LINK_BUILD)/cases
 LINK_JOINED = $(foreach name,$(shell awk '$$1 ~ /^spare_/ && $$2 == "SCD" {print $$1}' $(METAL_LIST) $(LINK_LIST)),--joined $(name))
-LINK_CHECK_TARGETS := link-list-check link-manifest link-chains link-report link-pins link-floorplan \
+LINK_CHECK_TARGETS := link-bench-case link-list-check link-manifest link-chains link-report link-pins link-floorplan \
 	link-skew link-clock-slew link-scan link-four-state
 
 .PHONY: $(LINK_CHECK_TARGETS) link-checks
+
+# LINK-EDGE CASE
+# The link-edge run passes on the delivered copy and fails on a copy whose
+# input stage is cleared on the same edge as pix_ready, as before the mend.
+# The bench's verdict is its last BENCH line, since the simulator exits 0
+# either way.
+LINK_TIMESCALE = $(shell python3 fast/bench_runs.py timescale $(LINK_SRC))
+LINK_UNMENDED_SRC := $(LINK_CASES)/unmended/src
+include tools/link.mk
+
+link-bench-case: $(LINK_SRC)/design.json fast/bench_runs.py tests/cases/link_reset_unmended.sed
+	@mkdir -p $(LINK_CASES)
+	run=$$(python3 fast/bench_runs.py plusargs $(LINK_SRC) --select +test=linkedge) && \
+	    $(RUN_LINK_BENCH) $$(python3 fast/bench_runs.py files $(LINK_SRC)) $$run > $(LINK_CASES)/linkedge.log 2>&1; \
+	    status=$$?; grep "^BENCH" $(LINK_CASES)/linkedge.log; exit $$status
+	grep -q "^BENCH PASS" $(LINK_CASES)/linkedge.log
+	rm -rf $(LINK_UNMENDED_SRC) && mkdir -p $(LINK_UNMENDED_SRC)
+	cp -r $(LINK_SRC)/. $(LINK_UNMENDED_SRC)/
+	sed -i 's#"$(LINK_SRC)/#"$(LINK_UNMENDED_SRC)/#' $(LINK_UNMENDED_SRC)/design.json
+	sed -i -f tests/cases/link_reset_unmended.sed $(LINK_UNMENDED_SRC)/rtl/quagga_input.sv
+	! cmp -s $(LINK_SRC)/rtl/quagga_input.sv $(LINK_UNMENDED_SRC)/rtl/quagga_input.sv
+	run=$$(python3 fast/bench_runs.py plusargs $(LINK_UNMENDED_SRC) --select +test=linkedge) && \
+	    $(RUN_LINK_BENCH) $$(python3 fast/bench_runs.py files $(LINK_UNMENDED_SRC)) $$run > $(LINK_CASES)/unmended.log 2>&1
+	! grep -q "^BENCH PASS" $(LINK_CASES)/unmended.log
+	grep -m 3 "^BENCH FAIL linkedge_" $(LINK_CASES)/unmended.log
 
 # CONNECTION LIST
 # The netlist difference between the released layout and this one must
