@@ -260,3 +260,12 @@ that decided something has a record beside this table.
      - 0
      - 0
      - 47.958%, 0 cells changed, 11 nets rerouted
+   * - r26 release run of release 1.5 in a fresh clone
+     - 94c8612
+     - GDS; SIGNOFF PASS, 31 checks passed (record included); every own check passed; release tree and mended DEFs identical to r21 and r25
+     - +0.073 (sign-off, ss)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0
+     - 47.958%
