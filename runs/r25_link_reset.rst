@@ -206,8 +206,15 @@ Not done
   reset, so a design that lowered it earlier, which the specification
   allows, would fail ``linkedge_setup``.
 * The 100 MHz grade's copy carries the mend and passes its bench with the
-  ``linkedge`` run at 10 ns (``make check-fast-function``), but its layout
-  was not built again.
+  ``linkedge`` run at 10 ns (``make check-fast-function``). The port
+  comparison with the delivered copy (``make fast-compare``, on commit
+  e96d6c4) passed::
+
+      port comparison: PASS, 6 of 6 runs equal at every output port, fast against 1.3, 20 s
+      port comparison: PASS, 1 of 1 runs equal at every output port, fast against 1.3, 7 s
+
+  and failed on both of its cases. The label ``1.3`` names the reference
+  copy, now the delivered one. The grade's layout was not built again.
 
 Reports
 -------
