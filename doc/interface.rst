@@ -149,6 +149,10 @@ Every other address is unmapped.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+The cycles in which a pixel reads its gain and table entry, and in which an
+AHB write reaches them, are given in the specification (Quagga-LSC
+specification, Shared resources).
+
 ====================================================== ===========================================
 case                                                   outcome
 ====================================================== ===========================================

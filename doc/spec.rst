@@ -192,9 +192,9 @@ Once the last pixel of a frame has left the clock-crossing FIFO, the input
 stage takes nothing more from the FIFO until that frame has been swapped in, so
 a following frame never overwrites a frame that waits for the swap. Pixels then
 wait in the FIFO, and ``pix_ready`` falls when it fills. The input stage takes
-the next pixel from the FIFO two ``core_clk`` cycles after the swap decision,
-and ``pix_ready`` can rise again at the fourth or fifth rising ``link_clk`` edge
-after that.
+the next pixel from the FIFO in cycle 1150 of row 14's slot, and ``pix_ready``
+can rise again at the fourth or fifth rising ``link_clk`` edge after the end of
+that cycle.
 
 Prefetch
 ~~~~~~~~
@@ -260,7 +260,10 @@ Shared resources
   changes it gives the old value; from the next cycle on, the new one.
 * A pixel leaves the FIFO one ``link_clk`` cycle plus two to three ``core_clk``
   cycles after it is taken, or after the swap while a frame waits. It reads its
-  gain one ``core_clk`` cycle later and its table entry six cycles later.
+  gain one ``core_clk`` cycle later and its table entry six cycles later. A
+  table write changes its entry in the first ``core_clk`` cycle after its data
+  phase ends, and a gain write lands in the SRAM at the third rising
+  ``core_clk`` edge after its data phase ends, where port 0 samples it.
 * Which pixels of a frame in flight see a gain or table update therefore depends
   on the timing of the FIFO. A frame is sure to be clean when gains and tables
   are changed after the last frame is complete (FRAME_WAITING set) and before
