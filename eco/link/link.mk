@@ -1,8 +1,7 @@
 # LINK RESET MEND
 # The mend of the link-domain resets is in the RTL, so every patched copy
-# carries it. The delivered copy is the 1.3 copy with the bench's
-# expectation of the repaired rule and the tests that show it, applied as a
-# patch in a folder of its own.
+# carries it. The delivered copy is the 1.3 copy with the link-edge run
+# that shows it, applied as a patch in a folder of its own.
 LINK_BUILD := build/link
 LINK_SRC := $(LINK_BUILD)/src
 LINK_SYNTH_DIR := $(LINK_BUILD)/synth

@@ -14,44 +14,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/quagga_tb.sv b/tb/quagga_tb.sv
 --- a/tb/quagga_tb.sv
 +++ b/tb/quagga_tb.sv
-@@ -405,11 +405,6 @@
-       return;
-     end
- 
--    // A pixel taken at the first link edge after link_rst_n falls is ahead of
--    // the two-flop synchronizer and enters the FIFO. Later ones are discarded.
--    if (link_rst_n !== 1'b1 && link_reset_link_edges > 1)
--      return;
--
-     if (!registers.input_enable && input_enable_link_edges > INPUT_EN_LINK_EDGES)
-       bench_failure("pix_ready_input_en", core_cycle, "pixel taken while INPUT_EN is 0");
- 
-@@ -446,11 +441,6 @@
-     link_reset_link_edges = link_rst_n ? 0 : link_reset_link_edges + 1;
-     input_enable_link_edges = registers.input_enable ? 0 : input_enable_link_edges + 1;
- 
--    // The link reset takes effect through its synchronizer at the second edge
--    // with link_rst_n low. The frame in progress then is dropped.
--    if (link_reset_link_edges == 2)
--      framer.link_reset();
--
-     // pix_ready
-     if ((core_reset_link_edges > RESET_READY_LINK_EDGES || link_reset_link_edges > RESET_READY_LINK_EDGES)
-         && pix_ready !== 1'b0)
-@@ -471,6 +461,12 @@
-       presenting = 0;
-     end
- 
-+    // Every pixel taken while pix_ready is still high in a link reset enters
-+    // the FIFO in order, so the frame in progress is dropped only after the
-+    // last edge that may take one.
-+    if (link_reset_link_edges == RESET_READY_LINK_EDGES)
-+      framer.link_reset();
-+
-     // next beat
-     if (!presenting && beats.size() > 0) begin
-       if (gap_left < 0)
-@@ -1814,6 +1810,157 @@
+@@ -1810,6 +1810,157 @@
      check_status("core resets");
    endtask
  
@@ -209,7 +172,7 @@ diff -ruN a/tb/quagga_tb.sv b/tb/quagga_tb.sv
    // Gain writes of the stored values and gain reads meet the pixel path's
    // gain reads of the same LED. Each write sweep passes the pixel position at
    // one LED a cycle, and the reads step through the offsets around it.
-@@ -1976,8 +2123,8 @@
+@@ -1972,8 +2123,8 @@
          start = index + 1;
        end
      foreach (tests[index])
@@ -220,7 +183,7 @@ diff -ruN a/tb/quagga_tb.sv b/tb/quagga_tb.sv
          bench_failure("bench", 0, {"unknown test ", tests[index]});
          finish_run();
        end
-@@ -1990,6 +2137,7 @@
+@@ -1986,6 +2137,7 @@
          "framing": test_framing();
          "stall": test_stall();
          "resets": test_resets();
