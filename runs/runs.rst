@@ -269,3 +269,12 @@ that decided something has a record beside this table.
      - 0
      - 0
      - 47.958%
+   * - r27 bench on the repaired link-reset rule; release run of release 1.5 in a fresh clone
+     - a6e11c8
+     - GDS; SIGNOFF PASS, 31 checks passed (record included); every own check passed; release tree and mended DEFs identical to r26
+     - +0.073 (sign-off, ss)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0
+     - 47.958%
