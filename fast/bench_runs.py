@@ -44,10 +44,11 @@ def main():
     parser.add_argument("what", choices=["files", "plusargs", "timescale"])
     parser.add_argument("copy")
     parser.add_argument("--select", help="one plusarg, for example +test=resets")
+    parser.add_argument("--bench", action="append", help="a bench file of the project's own, in place of the copy's")
     args = parser.parse_args()
     try:
         if args.what == "files":
-            print(" ".join(sources(args.copy)))
+            print(" ".join(sources(args.copy, args.bench)))
         elif args.what == "plusargs":
             print("\n".join(runs(args.copy, args.select)))
         else:

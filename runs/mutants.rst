@@ -138,6 +138,67 @@ of 20. The survivors are the four above, with the patch's line numbers:
 105 (``quagga_input.sv:282``, the pixel read of the FIFO head, which was
 104 in release 1.0). None of them is in the mask logic.
 
+Mutants outside the draw
+------------------------
+
+Two one-line mutants that the sign-off does not draw passed every CI step
+at commit 453184d. ``make check-frame``, a CI step, now catches both. It
+runs each of its checks on the RTL, where it must pass, and on a copy of
+the RTL changed by the case under ``tests/cases``, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 24 20
+
+   * - case
+     - place
+     - change
+     - why the bench missed it
+     - now
+   * - ``corner_turn_drain_inverted.sed``
+     - ``quagga_corner_turn.sv:59``
+     - ``if (drain_end)`` becomes ``if (!(drain_end))``. The drain select
+       moves to the next slice in every cycle but the last of a drain, so
+       with three slices a full slice gives up a plane only every third
+       cycle, and a frame completes about 30 cycles later.
+     - Every sign-off run still passed, so the frames shown were whole. The
+       bench accepts a frame as complete up to 64 cycles after its last
+       pixel, both at the swap decision and for FRAME_WAITING, and the
+       mutant sets FRAME_WAITING 58 to 62 core edges after the last pixel's
+       link cycle.
+     - Caught by the completion bench (``tests/quagga_completion_tb.sv``),
+       which reads STATUS every second cycle after the last pixel of each
+       of 12 frames and holds FRAME_WAITING to one link cycle plus 28 to 29
+       core cycles (Quagga-LSC specification, Frame buffer and bank swap).
+   * - ``scheduler_low_bit_last_subframe.sed``
+     - ``quagga_scheduler.sv:148``
+     - ``(subframe != '0)`` becomes ``(subframe != '1)``. The L segment is
+       left out in subframe 63, which shows bit 5 of L, and shown in
+       subframe 0, which shows none.
+     - The scan starts in subframe 0 at core reset and no frame is shown
+       before subframe 1. The longest sign-off run, ``test=startup`` with
+       ``+subframes=33``, ends in subframe 33, so no run reached subframe 63
+       or the wrap to subframe 0.
+     - Caught by the whole-frame run, the bench's startup test with
+       ``+test=startup +seed=8 +subframes=66``, which checks every channel
+       past the wrap.
+
+The two checks stand beside the sign-off's bench runs, not in their list,
+because the released patch of release 1.1 edits that list and the sign-off
+runs must stay under 40 seconds together. The whole-frame run took 24.7 s
+alone in the sign-off's simulator, against 22.5 s for all seven sign-off
+runs, and 10 s in the simulator of ``make check-frame``. The two checks also
+pass on the delivered copy, whose corner-turn and scheduler are the RTL's.
+The failing runs print::
+
+    BENCH FAIL completion at core cycle 20233: frame 0: FRAME_WAITING low 29 edges after the last pixel's link cycle
+    BENCH FAIL chan_en at core cycle 1162269: subframe 63 row 0 cycle 1023 plane 5: chan_en differs from frame 0 in channels 4 5 7 9
+
+On the RTL the completion bench bounds each frame's set edge to two edges,
+28 to 29 or 29 to 30, and every bound meets the specification's 28 or 29.
+It passed with seeds 1 to 10, run outside make. The record is
+``runs/r28_frame_checks.rst``.
+
 Open items
 ----------
 
