@@ -278,3 +278,12 @@ that decided something has a record beside this table.
      - 0
      - 0
      - 47.958%
+   * - r28 frame checks for two mutants outside the sign-off draw; CI
+     - e096a42
+     - RTL simulation; no layout run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
